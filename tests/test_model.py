@@ -1,0 +1,214 @@
+# ==============================================================================
+# test_model.py         Hand-computed checks of the reference model
+# ==============================================================================
+
+import pathlib
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import sru_model as model  # noqa: E402
+
+
+# ==============================================================================
+# Polyphase path
+# ==============================================================================
+
+def test_flat_stripe_stays_flat():
+    rows = 32
+    luma = np.full((rows, 480), 77)
+    cb = np.full((rows // 2, 240), 30)
+    cr = np.full((rows // 2, 240), 201)
+
+    out_y, out_cb, out_cr = model.process_stripe(luma, cb, cr, None, None,
+                                                 model.DEFAULT_TAPS, rows)
+
+    assert out_y.shape == (64, 960)
+    assert out_cb.shape == out_cr.shape == (32, 480)
+    assert (out_y == 77).all()
+    assert (out_cb == 30).all()
+    assert (out_cr == 201).all()
+
+
+def test_polyphase_step_edge():
+    # Step from 0 to 100 at x = 248, away from any seam column.
+    luma = np.zeros((32, 480), dtype=np.int64)
+    luma[:, 248:] = 100
+    chroma = np.zeros((16, 240), dtype=np.int64)
+
+    out_y = model.process_stripe(luma, chroma, chroma, None, None,
+                                 model.DEFAULT_TAPS, 32)[0]
+
+    # Sums over 4096: -7*6400 clipped, 11*6400, 53*6400, 71*6400
+    assert out_y[10, 494] == 0
+    assert out_y[10, 495] == 17
+    assert out_y[10, 496] == 83
+    assert out_y[10, 497] == 111
+
+
+# ==============================================================================
+# Learned filter
+# ==============================================================================
+
+@pytest.mark.parametrize("dx, dy, bucket", [
+    (0, 0, 0),
+    (15, 0, 0),
+    (16, 0, 4),
+    (63, 0, 4),
+    (64, 0, 8),
+    (159, 0, 8),
+    (160, 0, 12),
+    (-20, 10, 4),
+    (10, 20, 5),
+    (-10, -12, 6),
+    (10, -10, 7),
+    (-90, 90, 15),
+])
+def test_gradient_bucket(dx, dy, bucket):
+    assert int(model.gradient_bucket(dx, dy)) == bucket
+
+
+def test_known_tap_word():
+    image = np.full((5, 5), 100)
+    image[2, 2] = 200
+    words = [0] * 256
+
+    # Class 2, bucket 0, phase (0, 0): tap 0 = -32, tap 12 = 64, shift 6
+    words[128] = (6 << 250) | (64 << 120) | 992
+
+    # Class 2, bucket 8, phase (0, 1): tap 13 = 1, shift 0
+    words[128 + 33] = 1 << 130
+
+    taps, shifts = model.decode_coefficients(words)
+    out = model.learned_upscale(image, 2, taps, shifts)
+
+    # (-32*100 + 64*200 + 32) >> 6
+    assert out[4, 4] == 150
+
+    # Clamped window at the corner: (-32*100 + 64*100 + 32) >> 6
+    assert out[0, 0] == 50
+
+    # dx = 100 at (2, 1) selects bucket 8, and tap 13 reads Y[2][2]
+    assert out[4, 3] == 200
+
+    # Zero words give zero
+    assert out[4, 5] == 0
+
+
+# ==============================================================================
+# Seams
+# ==============================================================================
+
+def test_luma_seam_two_tiles():
+    raw = np.zeros((32, 64), dtype=np.int64)
+    raw[:, :32] = 100
+    raw[:, 32:] = 200
+
+    row = model.blend_seams(raw, 32)[7]
+    assert row[:30].tolist() == [100] * 30
+    assert row[30:34].tolist() == [113, 138, 163, 188]
+    assert row[34:].tolist() == [200] * 30
+
+    column = model.blend_seams(raw.T, 32)[:, 7]
+    assert column[28:36].tolist() == [100, 100, 113, 138, 163, 188, 200, 200]
+
+
+def test_chroma_seam_two_tiles():
+    raw = np.zeros((16, 32), dtype=np.int64)
+    raw[:, :16] = 100
+    raw[:, 16:] = 202
+
+    row = model.blend_seams(raw, 16)[3]
+    assert row[13:19].tolist() == [100, 100, 126, 177, 202, 202]
+
+
+def corner(a, b, c, d):
+    raw = np.zeros((64, 64), dtype=np.int64)
+    raw[:32, :32] = a
+    raw[:32, 32:] = b
+    raw[32:, :32] = c
+    raw[32:, 32:] = d
+    return model.blend_seams(raw, 32)[30:34, 30:34].tolist()
+
+
+def test_corner_symmetric():
+    # Either pass first gives the same corner with A=C and B=D.
+    assert corner(100, 200, 100, 200) == [[113, 138, 163, 188]] * 4
+    assert corner(100, 100, 200, 200) == [[v] * 4 for v in (113, 138, 163, 188)]
+
+
+def test_corner_vertical_pass_first():
+    # Horizontal first differs at six places (99 in place of 98, for one).
+    assert corner(10, 200, 50, 255) == [
+        [39, 87, 135, 183],
+        [50, 98, 147, 196],
+        [60, 110, 160, 209],
+        [71, 121, 172, 222],
+    ]
+
+
+# ==============================================================================
+# Map life
+# ==============================================================================
+
+def header(stream, frame):
+    return (1 << 31) | (frame << 4) | stream
+
+
+def test_map_counters():
+    tracker = model.MapTracker(32)
+    full = [0x00000001] * 30
+
+    # Word before any header, then a map with two extra words
+    tracker.word(0x11111111)
+    tracker.word(header(1, 0))
+    for word in full + [0, 0]:
+        tracker.word(word)
+    entries = tracker.stripe_start(1, 0, 0)
+    assert entries.shape == (2, 30)
+    assert entries[0, :2].tolist() == [1, 0]
+
+    # Frame 1 cut short by frame 2
+    tracker.word(header(1, 1))
+    for word in full[:5]:
+        tracker.word(word)
+    tracker.word(header(1, 2))
+    for word in full:
+        tracker.word(word)
+
+    # Frame 1 runs plain and releases frame 2 unused
+    assert tracker.stripe_start(1, 1, 0) is None
+
+    # A header of the frame just started is dropped with its words
+    tracker.word(header(1, 1))
+    for word in full:
+        tracker.word(word)
+    assert tracker.stripe_start(1, 1, 1) is None
+
+    assert tracker.counters() == {"MAP_MISSES": 2, "MAP_SHORT": 1,
+                                  "MAP_DROPPED": 2, "MAP_EXTRA": 2}
+
+
+def test_late_map_used_by_later_stripes():
+    tracker = model.MapTracker(32)
+    words = [0x00000007] * 30
+
+    # Header before stripe 0, last words after it
+    tracker.word(header(4, 7))
+    for word in words[:20]:
+        tracker.word(word)
+    assert tracker.stripe_start(4, 7, 0) is None
+    for word in words[20:]:
+        tracker.word(word)
+    entries = tracker.stripe_start(4, 7, 1)
+    assert entries is not None
+    assert entries[0, :3].tolist() == [0, 0, 7]
+
+    # Words after a reset wait for a header and count nowhere
+    tracker.npu_reset()
+    tracker.word(0x3)
+    assert tracker.counters() == {"MAP_MISSES": 1, "MAP_SHORT": 0,
+                                  "MAP_DROPPED": 0, "MAP_EXTRA": 0}
