@@ -1,0 +1,782 @@
+======================
+Psephite-SRU Interface
+======================
+
+1. Design
+=========
+
+Psephite-SRU scales camera video by two in each direction for a surveillance
+SoC. It receives 8-bit 4:2:0 stripes from the ISP on a 64-bit AXI4-Stream, a
+map of region-of-interest tiles from the NPU on a 32-bit valid/ready link, and
+its coefficients and control on AXI4-Lite. The upscaled pixels leave on a
+128-bit AXI4-Stream to the NoC bridge. The level is named ``sru`` and its top
+module ``sru_top``. The parameter ``LANES`` (2 by default, 1 to 3 accepted)
+sets the number of tile lanes and changes nothing at the ports but the
+throughput.
+
+Eight sensor streams share the block frame by frame. A frame is 1920 pixels
+wide and reaches the block as four stripes of 480 pixels, and each stripe is
+processed on its own. A stripe is cut into bands of 16 input rows, and each
+band into 30 tiles of 16x16 input pixels. A tile gives 32x32 output luma pixels
+and 16x16 pixels in each chroma plane. The luma of a tile that the NPU marks as
+ROI passes through a learned 5x5 filter, whose coefficients are chosen by
+detection class, gradient bucket and output phase. The luma of every other
+tile, and all chroma, pass through a 4-tap polyphase upscaler. Each tile is
+then cross-faded with its neighbours across their common edges. Section 8
+defines every output value bit-exactly.
+
+Every clock is used on its rising edge.
+
+2. Ports
+========
+
+The ports are listed in the next table. A budget is the functional-mode delay
+outside the block, measured from the rising edge of the port's clock at the
+block pin, as an input delay (in) or an output delay (out). In the shift mode
+every port has 2.0 ns in and out against a 10 ns clock. Every output is driven
+from a register, gated only by its domain's reset as section 9.1 states, and
+every input goes straight into a register.
+
+================  ===  =====  ============  =====  ===========
+Port              Dir  Width  Clock         Edge   Budget
+================  ===  =====  ============  =====  ===========
+core_clk          in   1                    north
+cfg_clk           in   1                    north
+npu_clk           in   1                    west
+core_rst_n        in   1      asynchronous  north  none
+cfg_rst_n         in   1      asynchronous  north  none
+npu_rst_n         in   1      asynchronous  west   none
+isp_tdata         in   64     core_clk      west   320 ps in
+isp_tvalid        in   1      core_clk      west   320 ps in
+isp_tready        out  1      core_clk      west   320 ps out
+isp_tlast         in   1      core_clk      west   320 ps in
+isp_tuser         in   10     core_clk      west   320 ps in
+npu_map_data      in   32     npu_clk       west   500 ps in
+npu_map_valid     in   1      npu_clk       west   500 ps in
+npu_map_ready     out  1      npu_clk       west   500 ps out
+axil_awaddr       in   12     cfg_clk       north  570 ps in
+axil_awvalid      in   1      cfg_clk       north  570 ps in
+axil_awready      out  1      cfg_clk       north  570 ps out
+axil_wdata        in   32     cfg_clk       north  570 ps in
+axil_wstrb        in   4      cfg_clk       north  570 ps in
+axil_wvalid       in   1      cfg_clk       north  570 ps in
+axil_wready       out  1      cfg_clk       north  570 ps out
+axil_bresp        out  2      cfg_clk       north  570 ps out
+axil_bvalid       out  1      cfg_clk       north  570 ps out
+axil_bready       in   1      cfg_clk       north  570 ps in
+axil_araddr       in   12     cfg_clk       north  570 ps in
+axil_arvalid      in   1      cfg_clk       north  570 ps in
+axil_arready      out  1      cfg_clk       north  570 ps out
+axil_rdata        out  32     cfg_clk       north  570 ps out
+axil_rresp        out  2      cfg_clk       north  570 ps out
+axil_rvalid       out  1      cfg_clk       north  570 ps out
+axil_rready       in   1      cfg_clk       north  570 ps in
+out_tdata         out  128    core_clk      east   464 ps out
+out_tkeep         out  16     core_clk      east   464 ps out
+out_tuser         out  33     core_clk      east   464 ps out
+out_tlast         out  1      core_clk      east   464 ps out
+out_tvalid        out  1      core_clk      east   464 ps out
+out_tready        in   1      core_clk      east   464 ps in
+scan_en           in   1      all           south  shift only
+scan_in           in   16     own chain     south  shift only
+scan_out          out  16     own chain     south  shift only
+================  ===  =====  ============  =====  ===========
+
+The resets are active low and asynchronous to every clock (section 9). The scan
+ports serve 16 chains that are inserted after the floorplan. In the functional
+mode ``scan_en`` must be 0, ``scan_in`` is ignored and ``scan_out`` carries no
+defined value.
+
+3. Clocks
+=========
+
+The three clocks are listed in the next table.
+
+=========  =========  =======  ===================================================
+Clock      Frequency  Period   Relation
+=========  =========  =======  ===================================================
+core_clk   1.4 GHz    714 ps   reference for the ISP and output streams
+cfg_clk    700 MHz    1428 ps  core_clk divided by 2 outside the block
+npu_clk    1.0 GHz    1000 ps  asynchronous to core_clk and cfg_clk
+=========  =========  =======  ===================================================
+
+The rising edges of cfg_clk must be aligned with rising edges of core_clk at
+the two pins. In the shift mode all three clock pins run at 10 ns. Every clock
+must run while any reset is asserted, because the resets act through the
+clocks.
+
+4. ISP stream
+=============
+
+4.1 Packets
+-----------
+
+The ISP stream is an AXI4-Stream slave on core_clk. A beat is taken at each
+rising edge where ``isp_tvalid`` and ``isp_tready`` are both high. Every packet
+carries one input row of a stripe in 60 beats of 8 bytes (480 bytes), with
+``isp_tlast`` on beat 60.
+
+The packets of a stripe follow a fixed order, two luma rows and then their CbCr
+row::
+
+    luma 0, luma 1, chroma 0, luma 2, luma 3, chroma 1, ...
+
+Chroma row j therefore follows luma rows 2j and 2j+1, and a stripe of ROWS rows
+has 3*ROWS/2 packets. ROWS is a multiple of 8 from 32 to 1080 and is taken from
+the ROWS register when the stripe starts (section 7). The stripes of a frame
+are sent one after another. The bytes of beat w (0 to 59) of a packet are
+placed as the next table shows, with byte k in ``isp_tdata[8k+7:8k]``.
+
+=======  =======================================================================
+Packet   Contents of beat w
+=======  =======================================================================
+luma     pixels x = 8w to 8w+7, pixel 8w+k in byte k (byte 0 leftmost)      
+chroma   chroma pixels i = 4w to 4w+3, Cb of pixel 4w+k in byte 2k, Cr in 2k+1
+=======  =======================================================================
+
+``isp_tuser`` is sampled on the first beat of each packet and ignored on the
+other beats. Its fields are given in the next table.
+
+======  ================================================================
+Bits    Field
+======  ================================================================
+[0]     start of stripe, 1 on the first packet of a stripe and 0 on others
+[3:1]   stream S, 0 to 7
+[5:4]   stripe number, 0 to 3
+[9:6]   frame number F, modulo 16
+======  ================================================================
+
+A stripe starts when the block takes the first beat of its start-of-stripe
+packet. The stream, stripe and frame numbers of that packet hold for the whole
+stripe.
+
+4.2 Flow control
+----------------
+
+``isp_tready`` is low in the following cases:
+
+* while the core_clk logic is in reset (section 9),
+* before the first beat of a start-of-stripe packet while CTRL.RUN is 0,
+* at a start-of-stripe packet until the previous stripe has ended, which is
+  when its end-of-stripe beat is taken at the output port,
+* while the line-buffer ring is full.
+
+RUN acts only on the start of a stripe, and a stripe in progress runs to its
+end when RUN is cleared. While a start-of-stripe packet is held at the port,
+STATUS.IDLE is 0.
+
+4.3 Errors
+----------
+
+The block keeps its framing through errors on the stream, as the next table
+shows. A stripe with a row error still ends with its end-of-stripe beat and
+sends every output pixel once, but the pixel values of the affected band are
+not specified.
+
++------------------------------+----------------------------------------------------+---------------+
+| Case                         | Outcome                                            | Counter       |
++==============================+====================================================+===============+
+| A packet ends with isp_tlast | The row ends early, and its missing words keep     | ROW_ERRORS    |
+| before beat 60               | stale data.                                        |               |
++------------------------------+----------------------------------------------------+---------------+
+| A packet runs past beat 60   | The beats after the 60th are taken and dropped up  | ROW_ERRORS    |
+|                              | to isp_tlast.                                      |               |
++------------------------------+----------------------------------------------------+---------------+
+| A start-of-stripe packet     | The packet is taken and dropped whole, and the     | ORDER_ERRORS  |
+| inside a stripe              | stripe goes on.                                    |               |
++------------------------------+----------------------------------------------------+---------------+
+| A packet without start of    | The packet is taken and dropped. Each such packet  | ORDER_ERRORS  |
+| stripe after a reset or      | counts once.                                       |               |
+| after a complete stripe      |                                                    |               |
++------------------------------+----------------------------------------------------+---------------+
+
+5. NPU map link
+===============
+
+5.1 Words
+---------
+
+The NPU link carries 32-bit words on npu_clk. A word is taken at each rising
+edge where ``npu_map_valid`` and ``npu_map_ready`` are both high. Bit 31 tells
+a header from a data word, as the next table shows.
+
+======  =========  ==============================================================
+Word    Bits       Field
+======  =========  ==============================================================
+header  [31]       1
+header  [30:8]     0, ignored
+header  [7:4]      frame number F, modulo 16, matched with isp_tuser[9:6]
+header  [3]        0, ignored
+header  [2:0]      stream S, matched with isp_tuser[3:1]
+data    [4k+3:4k]  entry k, for k = 0 to 7
+======  =========  ==============================================================
+
+Each 4-bit entry describes one input tile. Bit 0 is the ROI flag, bits 2:1 are
+the detection class cls, and bit 3 must be 0 and is otherwise ignored. Bit 3 of
+entry 7 is bit 31 of the word, so a 1 there makes the word a header.
+
+5.2 Map layout
+--------------
+
+A map is a header followed by one entry for each input tile of the frame, in
+tile raster order. With TR = ceil(ROWS/16) tile rows and 120 tile columns,
+entry e = 120r + t belongs to tile row r and frame tile column t, and stripe s
+covers t = 30s to 30s+29. Data word n after the header holds entries 8n to
+8n+7. A map is complete after 15*TR data words (1,020 words for 1080 rows). TR
+is taken from the ROWS register when the core takes the header, and the result
+of changing ROWS between a header and the last stripe that uses its map is not
+specified.
+
+5.3 Map life
+------------
+
+The block holds two map slots. A map word takes effect when the core takes it
+from the crossing FIFO, a few core_clk cycles after the link. The receiver is
+in one of four states, which decide the fate of each data word as the next
+table shows. A header is taken in every state and handled by the rules below.
+
+===========  ===============================================  ===========================================
+State        Entered                                          Data word
+===========  ===============================================  ===========================================
+waiting      after a core or npu reset                        dropped without a count
+filling      after a header that takes a slot (rule 3)        stored, the map completes at 15*TR words
+discarding   after a header whose map is dropped (rule 2)     dropped without a count for 15*TR words
+done         after a map completes or a discard ends          dropped and counted in MAP_EXTRA
+===========  ===============================================  ===========================================
+
+The rules are as follows.
+
+1. A header (S, F) cuts short a map that is still filling. That map is dropped
+   and counted in MAP_SHORT.
+2. If F is the last started frame of stream S (rule 4), the new map is dropped
+   at once with its 15*TR data words and counted in MAP_DROPPED.
+3. Otherwise the new map takes a free slot. When both slots hold complete maps,
+   it overwrites the one that is not in use by the current stripe, or the older
+   one when no map is in use, and the overwritten map is counted in
+   MAP_DROPPED.
+4. When a stripe with stripe number 0 of (S, F) starts, F becomes the last
+   started frame of stream S. The block keeps one such record for each stream,
+   and a core reset clears them. The map in use by the previous stripe is then
+   released without a count unless it is the map of (S, F). Every complete map
+   of stream S with a frame number other than F is released and counted in
+   MAP_DROPPED.
+5. Every stripe, whatever its number, takes at its start the complete map of
+   its own (S, F) if one is held. When two are held, the newer one is used.
+   Otherwise the stripe runs as plain tiles and is counted in MAP_MISSES. A map
+   that completes after stripe 0 of its frame has started is used by the later
+   stripes of that frame.
+6. The map that a stripe takes stays in use until the next stripe starts.
+
+A late, short or foreign map therefore never stalls the ISP stream, and a map
+is never applied to a frame other than its own. A map whose last word is taken
+on the link at least 200 core_clk cycles before the first beat of a stripe is
+offered counts as complete for that stripe.
+
+6. Output stream
+================
+
+The output stream is an AXI4-Stream master on core_clk. A beat is taken at each
+rising edge where ``out_tvalid`` and ``out_tready`` are both high. Once
+``out_tvalid`` is high it stays high, with every other output stable, until the
+beat is taken. A core reset is the one exception (section 9.3).
+
+A beat carries n pixels, n = 1 to 16, that lie consecutively in one row of one
+output plane of one stripe. ``out_tkeep`` is 2^n - 1, and pixel k is in
+``out_tdata[8k+7:8k]``. The bytes from n upwards carry no pixel and their value
+is not specified. The fields of ``out_tuser`` are given in the next table.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+[2:0]    stream
+[6:3]    frame number
+[8:7]    plane, 0 for Y, 1 for Cb, 2 for Cr
+[15:9]   tile column in the frame, 30*stripe + c
+[22:16]  tile row, which is the band b
+[27:23]  x of the first pixel within the tile
+[32:28]  y of the row within the tile
+=======  ==================================================================
+
+With T the tile column and b the tile row of ``out_tuser``, the first pixel of
+a beat lies at column X = 32T + x and row Y = 32b + y of the luma plane of the
+frame, or at X = 16T + x and Y = 16b + y of a chroma plane. The following
+pixels lie at X+1 onwards and may fall in the next tile column of the same
+stripe. The output planes of a stripe are 960 by 2*ROWS luma pixels, and 480 by
+ROWS pixels for each of Cb and Cr.
+
+Every output pixel of a stripe is sent in exactly one beat. Beats of different
+tiles, seams and planes interleave in any order, and a checker must accept any
+order. The one fixed rule is that a stripe ends with its end-of-stripe beat,
+after every pixel of the stripe has been sent. The next stripe starts only
+after that beat is taken (section 4.2), so the beats of two stripes never
+interleave. The end-of-stripe beat carries the values in the next table, and
+STRIPES_DONE counts the stripe when it is taken.
+
+==============  ==========================================
+Field           Value
+==============  ==========================================
+out_tkeep       0
+out_tlast       1, and 0 on every other beat
+out_tdata       0
+stream, frame   those of the stripe
+plane           0
+tile column     30*stripe
+tile row        TR
+x, y            0
+==============  ==========================================
+
+7. Registers
+============
+
+7.1 Access rules
+----------------
+
+The AXI4-Lite slave runs on cfg_clk and holds 32-bit registers at byte
+addresses, with a 12-bit address. Accesses follow these rules:
+
+* A write needs an AW and a W handshake, which may come in either order or in
+  the same cycle.
+* One write and one read may be outstanding, and a read and a write may be in
+  progress together (section 10).
+* A write with ``axil_wstrb`` other than 4'hF gets SLVERR and changes nothing.
+* An address that is not in the register map gets SLVERR, and a read of it
+  returns 0. Bits 1:0 of an address must be 0, and the response to any other
+  address is not specified.
+* A write to a read-only register gets SLVERR and changes nothing. A read of a
+  write-only register returns 0 with OKAY.
+* While the core_clk logic is in reset, as seen in the cfg domain, an access to
+  a core-side register (STATUS, the counters, COEF_COMMIT and COEF_READ) gets
+  SLVERR and changes nothing, and a read returns 0. The other registers stay
+  accessible.
+* Unused bits read as 0 and ignore writes.
+
+The responses are OKAY (2'b00) and SLVERR (2'b10).
+
+7.2 Register map
+----------------
+
+The registers are listed in the next table. Core-side registers are marked
+"core" in the access column. Addresses that the table does not list are
+unmapped.
+
+============  ==============  =========  ==========  ==============================================
+Offset        Name            Access     Reset       Contents
+============  ==============  =========  ==========  ==============================================
+0x000         ID              RO         0x53525501  block identifier
+0x004         CTRL            RW         0x0         [0] RUN, new stripes may start
+0x008         ROWS            RW         0x438       [10:0] input rows per stripe (1080)
+0x00C         STATUS          RO, core   0x2         [0] BUSY, [1] IDLE
+0x010         LUMA_TAPS0      RW         0xF93C0DFE  phase-0 luma taps
+0x014         LUMA_TAPS1      RW         0xFE0D3CF9  phase-1 luma taps
+0x018         CHROMA_TAPS0    RW         0xF93C0DFE  phase-0 chroma taps
+0x01C         CHROMA_TAPS1    RW         0xFE0D3CF9  phase-1 chroma taps
+0x020-0x03C   COEF_DATA0-7    RW         0x0         staged coefficient word, 32 bits each
+0x040         COEF_ADDR       RW         0x0         [7:0] coefficient word address
+0x044         COEF_COMMIT     WO, core               commit the staged word (section 7.4)
+0x048         COEF_READ       WO, core               read lane 0's word into COEF_DATA0-7
+0x050         MAP_MISSES      RO, core   0x0         [15:0] count
+0x054         MAP_SHORT       RO, core   0x0         [15:0] count
+0x058         MAP_DROPPED     RO, core   0x0         [15:0] count
+0x05C         MAP_EXTRA       RO, core   0x0         [15:0] count
+0x060         ROW_ERRORS      RO, core   0x0         [15:0] count
+0x064         ORDER_ERRORS    RO, core   0x0         [15:0] count
+0x068         STRIPES_DONE    RO, core   0x0         [15:0] count
+============  ==============  =========  ==========  ==============================================
+
+7.3 Fields
+----------
+
+The fields are defined in the next table.
+
++----------------+--------------------------------------------------------------------+
+| Field          | Definition                                                         |
++================+====================================================================+
+| CTRL.RUN       | 1 lets a start-of-stripe packet be taken. Clearing it stops no     |
+|                | stripe.                                                            |
++----------------+--------------------------------------------------------------------+
+| ROWS           | A write of any 32-bit value other than a multiple of 8 from 32 to  |
+|                | 1080 gets SLVERR and changes nothing.                              |
++----------------+--------------------------------------------------------------------+
+| STATUS.BUSY    | 1 from the start of a stripe until its end-of-stripe beat is       |
+|                | taken.                                                             |
++----------------+--------------------------------------------------------------------+
+| STATUS.IDLE    | 1 when BUSY is 0 and no start-of-stripe packet is held at the ISP  |
+|                | port. STATUS reads 0x2 after a core reset unless such a packet is  |
+|                | held.                                                              |
++----------------+--------------------------------------------------------------------+
+| Taps           | t0 in [7:0], t1 in [15:8], t2 in [23:16] and t3 in [31:24], each a |
+|                | signed 8-bit value.                                                |
++----------------+--------------------------------------------------------------------+
+| Default taps   | Phase 0 is (-2, 13, 60, -7) and phase 1 is (-7, 60, 13, -2), for   |
+|                | luma and chroma alike. Each set sums to 64.                        |
++----------------+--------------------------------------------------------------------+
+| COEF_DATAj     | Bits [32j+31:32j] of the staged 256-bit coefficient word.          |
++----------------+--------------------------------------------------------------------+
+| Counters       | Bits [15:0] count events and stop at 0xFFFF. Reads do not clear    |
+|                | them, and only a core reset does.                                  |
++----------------+--------------------------------------------------------------------+
+
+The counters count the events in the next table.
+
+============  ================================================================
+Counter       Counts
+============  ================================================================
+MAP_MISSES    stripes run as plain tiles for lack of a complete map
+MAP_SHORT     maps cut short by a header or by an npu reset
+MAP_DROPPED   maps dropped at their header, overwritten, or released unused
+MAP_EXTRA     data words taken after a complete map
+ROW_ERRORS    packets of the wrong length
+ORDER_ERRORS  packets dropped for their order
+STRIPES_DONE  stripes whose end-of-stripe beat was taken
+============  ================================================================
+
+ROWS and the four tap registers are taken by the core when a stripe starts, so
+a change during a stripe acts from the next one.
+
+7.4 Coefficient store
+---------------------
+
+Every lane holds the same 256 coefficient words of 256 bits. The word at
+address a serves one detection class, gradient bucket and output phase, where a
+is 64*cls + 4*bucket + 2*py + px (section 8.3). Its layout is given in the next
+table.
+
+=================  ===============================================================
+Bits               Field
+=================  ===============================================================
+[10t+9:10t]        tap t = 5i + k for window row i and column k, t = 0 to 24,
+                   signed 10-bit
+[255:250]          shift s, unsigned 6-bit
+=================  ===============================================================
+
+The CPU stages a word in COEF_DATA0 to COEF_DATA7, sets COEF_ADDR, and writes
+any value to COEF_COMMIT. The commit is accepted only while CTRL.RUN is 0,
+STATUS.IDLE is 1 and the core is out of reset. The staged word is then written
+at COEF_ADDR into the store of every lane in one core_clk cycle, and the write
+gets OKAY. At any other time the commit gets SLVERR and nothing changes. The
+words that a stripe uses therefore never change inside it. A write of any value
+to COEF_READ, under the same conditions, copies the word at COEF_ADDR of lane 0
+into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. The response to
+either may take several cfg_clk cycles.
+
+The staged word stays in COEF_DATA0 to COEF_DATA7 after a commit, and a
+COEF_READ overwrites it. The stores have no reset, keep their contents through
+every reset, and hold unknown words after power-up until they are written.
+Because a start-of-stripe packet held at the ISP port clears IDLE, the
+coefficients must be loaded before the ISP offers the next stripe.
+
+8. Output values
+================
+
+8.1 Coordinates
+---------------
+
+The input luma of a stripe is Y[r][x], with r = 0 to ROWS-1 and x = 0 to 479.
+The input chroma is Cb[j][i] and Cr[j][i], with i = 0 to 239 and j = 0 to
+ROWS/2-1. A coordinate outside the stripe is clamped to the nearest edge, rows
+and columns separately. The stripe's own edge pixels are therefore repeated
+even where a neighbouring stripe exists in the frame.
+
+Band b covers input rows 16b to 16b+15, and the last band has 8 rows when ROWS
+mod 16 is 8. TR = ceil(ROWS/16) is the number of bands. Tile (b, c), with c = 0
+to 29, covers luma x = 16c to 16c+15, chroma i = 8c to 8c+7 and chroma j = 8b
+to 8b+7 (4 rows in an 8-row band). Its entry (roi, cls) is entry 120b +
+30*stripe + c of the map that the stripe uses, or (0, 0) when it uses none. The
+tile is an ROI tile when roi is 1, and a plain tile otherwise. The raw output
+of a tile is 32x32 luma pixels (32 wide and 16 high in an 8-row band) and 16x16
+pixels in each chroma plane (16x8).
+
+The raw luma pixel at tile-local column u and row v, both 0 to 31, comes from
+the input pixel at y = 16b + v/2 and x = 16c + u/2, with integer division, and
+has the output phases py = v mod 2 and px = u mod 2. The raw chroma pixel at
+(u, v), both 0 to 15, comes from j = 8b + v/2 and i = 8c + u/2 in the same way.
+
+8.2 Polyphase upscaler
+----------------------
+
+Plain-tile luma and all chroma use the taps h[p][k], k = 0 to 3, of phase p
+from LUMA_TAPSp or CHROMA_TAPSp. Phase p reads the input offsets p-2 to p+1.
+With P the input plane, the output is::
+
+    out = clip255((sum over i, k = 0..3 of
+                   h[py][i] * h[px][k] * P[y+py-2+i][x+px-2+k] + 2048) >> 12)
+
+Here ``>>`` is an arithmetic shift (a floor) and clip255 limits the value to 0
+to 255. The sum is exact, so a vertical pass followed by a horizontal pass
+without intermediate rounding gives the same result.
+
+8.3 Learned filter
+------------------
+
+ROI-tile luma uses the window W[i][k] = Y[y-2+i][x-2+k], i, k = 0 to 4, with
+clamped coordinates. The gradient at (y, x) selects the coefficient word as
+follows::
+
+    dx = Y[y][x+1] - Y[y][x-1]        dy = Y[y+1][x] - Y[y-1][x]
+    ax = |dx|                         ay = |dy|
+    o  = 0 if ax >= 2*ay
+         1 else if ay >= 2*ax
+         2 else if (dx >= 0) == (dy >= 0)
+         3 otherwise
+    m  = ax + ay
+    q  = 0 if m < 16, 1 if m < 64, 2 if m < 160, 3 otherwise
+    bucket = 4*q + o
+    a  = 64*cls + 4*bucket + 2*py + px
+
+With C[t] the taps and s the shift of word a, the output is::
+
+    acc = sum over i, k = 0..4 of W[i][k] * C[5i+k]
+    v   = acc                          if s = 0
+          (acc + 2^(s-1)) >> s         otherwise
+    out = clip255(v)
+
+8.4 Seams and corners
+---------------------
+
+The raw tile outputs are blended across every edge between two tiles of a
+stripe. Along a seam, A is the first tile (left or upper) and B the second.
+Each tile is extended across the edge by repeating its own edge pixel, and the
+four luma pixels that straddle the edge are cross-faded with first-tile weights
+of 7, 5, 3 and 1 eighths::
+
+    A30' = (7*A30 + 1*B0 + 4) >> 3
+    A31' = (5*A31 + 3*B0 + 4) >> 3
+    B0'  = (3*A31 + 5*B0 + 4) >> 3
+    B1'  = (1*A31 + 7*B1 + 4) >> 3
+
+Chroma blends the two pixels that straddle the edge::
+
+    A15' = (3*A15 + B0 + 2) >> 2
+    B0'  = (A15 + 3*B0 + 2) >> 2
+
+Vertical seams lie between tiles (b, c) and (b, c+1), c = 0 to 28, and blend
+along each output row. Horizontal seams lie between (b, c) and (b+1, c) and
+blend along each output column. In an 8-row last band the seam with the band
+above uses rows 0 and 1 (chroma row 0) of the last band as usual. Edges on the
+stripe border (left of c = 0, right of c = 29, above band 0 and below the last
+band) are not blended.
+
+Every output pixel is defined by two passes over the whole stripe, first the
+vertical-seam blend of the raw outputs and then the horizontal-seam blend of
+that result. Where four tiles meet (4x4 luma pixels and 2x2 pixels of each
+chroma plane), the upper pair A|B is blended along its rows into U, the lower
+pair C|D into L, and U as the first tile and L as the second are then blended
+along the columns with the formulas above.
+
+9. Resets
+=========
+
+9.1 Scheme
+----------
+
+Each reset pin is active low and asynchronous to every clock. Inside the block
+each pin passes through a plain two-stage synchronizer in every clock domain
+that it reaches, for assertion and release alike, and that domain's logic is
+reset synchronously from the synchronizer. No flip-flop has an asynchronous
+reset, so a reset acts only while the clocks run. The domains that each pin
+reaches are given in the next table.
+
+==========  ===============  =====================================================================
+Pin         Domains          Effect outside its own domain
+==========  ===============  =====================================================================
+core_rst_n  core, cfg, npu   cfg answers SLVERR for core-side registers, npu resets its FIFO side
+cfg_rst_n   cfg              none
+npu_rst_n   npu, core        core resets its side of the map FIFO and drops the map being filled
+==========  ===============  =====================================================================
+
+A domain enters reset at the second or third rising edge of its clock after the
+pin falls, and leaves it at the second or third edge after the pin rises. Every
+ready output (``isp_tready``, ``npu_map_ready``, ``axil_awready``,
+``axil_wready`` and ``axil_arready``) is the AND of its register and the
+inverse of every synchronized reset of its domain. A ready is therefore low in
+every cycle in which the logic behind it is in reset, it changes only at a
+clock edge, and no port takes a transfer into logic that is in reset.
+``npu_map_ready`` is also low while core_rst_n holds the npu side of the map
+FIFO in reset. The valid outputs (``out_tvalid``, ``axil_bvalid`` and
+``axil_rvalid``) are low from the first edge at which their domain is in reset.
+
+9.2 Minimum length
+------------------
+
+Every reset must be held low for at least 16 ns with all three clocks running,
+which is 22.4 core_clk, 11.2 cfg_clk and 16 npu_clk cycles. Resets may be
+asserted and released in any order and combination, with any overlap. The steps
+that a reset must complete are listed in the next table. The longest chain,
+from a pin to the map FIFO pointers settled on the far side or to a waiting
+register access answered, takes about 6 ns, and 16 ns covers it more than
+twice.
+
+==========================================================  =======================================
+Step                                                        Worst case
+==========================================================  =======================================
+Pin to synchronized reset, 3 edges                          core 2.1 ns, cfg 4.3 ns, npu 3.0 ns
+Reset FIFO pointer seen by the other side, 3 edges          core 2.1 ns, npu 3.0 ns
+Control registers reset, 1 edge                             core 0.7 ns, cfg 1.4 ns, npu 1.0 ns
+Waiting COEF_COMMIT or COEF_READ answered, 1 cfg edge       1.4 ns
+==========================================================  =======================================
+
+9.3 Each reset alone
+--------------------
+
+The effect of each reset alone is given in the next table.
+
++--------------+------------------------------------------------------------------------+
+| Reset        | Effect                                                                 |
++==============+========================================================================+
+| core_rst_n   | Every core_clk register is reset. The stripe in progress is dropped,   |
+|              | its output stops, and it gets no end-of-stripe beat. isp_tready and    |
+|              | out_tvalid fall, and a beat shown on the output port without           |
+|              | out_tready is lost. Both map slots are emptied, the last-started-frame |
+|              | records and the counters are cleared, and the line-buffer ring is      |
+|              | empty. The map FIFO is reset on both sides, and npu_map_ready is low   |
+|              | while its npu side is in reset. Words taken on the link between the    |
+|              | pin falling and the npu side entering reset are lost. The cfg          |
+|              | registers keep their values, and core-side registers get SLVERR while  |
+|              | the cfg domain sees the reset. The coefficient stores keep their       |
+|              | contents.                                                              |
++--------------+------------------------------------------------------------------------+
+| cfg_rst_n    | The AXI4-Lite slave and every cfg register return to their reset       |
+|              | values (RUN 0, ROWS 1080, default taps, COEF_DATA0 to COEF_DATA7 and   |
+|              | COEF_ADDR 0). An access in progress is abandoned without a response.   |
+|              | The core finishes the stripe in progress with the parameters that it   |
+|              | took at the stripe's start, and the next stripe waits until RUN is set |
+|              | again.                                                                 |
++--------------+------------------------------------------------------------------------+
+| npu_rst_n    | npu_rx and the npu side of the map FIFO are reset, and npu_map_ready   |
+|              | falls. The core side of the FIFO is reset through its own              |
+|              | synchronizer, and a map being filled is dropped and counted in         |
+|              | MAP_SHORT. Complete maps stay, and the receiver waits for a header.    |
++--------------+------------------------------------------------------------------------+
+
+9.4 Resets together
+-------------------
+
+When resets overlap, the effect of each applies. With core_rst_n among them,
+the counters read 0 after the release, whatever the other resets did. All three
+resets held together for 16 ns bring every control register and every output to
+a defined value from any start state. No reset, alone or with others, writes a
+coefficient word.
+
+9.5 After release
+-----------------
+
+After a domain leaves reset, each of its ready outputs rises no earlier than
+the second and no later than the eighth edge of its clock, provided the logic
+behind it can accept. ``isp_tready`` also waits for RUN at a start-of-stripe
+packet (section 4.2). A transfer offered in the first cycle after a pin rises
+is held by the low ready until the domain can take it, and it is then taken
+once. The first transfers after each reset are given in the next table.
+
++--------------+----------------+----------------------------------------------------------+
+| Reset        | Port           | First transfer                                           |
++==============+================+==========================================================+
+| core_rst_n   | ISP stream     | The first beat taken is treated as the first beat of a   |
+|              |                | packet. Packets are taken and dropped, each counted in   |
+|              |                | ORDER_ERRORS, until one with start of stripe, which      |
+|              |                | starts a stripe once RUN is 1.                           |
++--------------+----------------+----------------------------------------------------------+
+| core_rst_n   | NPU link       | Words are taken once npu_map_ready rises. Data words     |
+|              |                | before the first header are dropped without a count.     |
++--------------+----------------+----------------------------------------------------------+
+| core_rst_n   | Output stream  | out_tvalid stays low until the next stripe produces      |
+|              |                | output.                                                  |
++--------------+----------------+----------------------------------------------------------+
+| core_rst_n   | AXI4-Lite      | Core-side registers answer normally from the second or   |
+|              |                | third cfg_clk edge after the pin rises. The counters     |
+|              |                | read 0, and STATUS reads 0x2 unless a start-of-stripe    |
+|              |                | packet is held.                                          |
++--------------+----------------+----------------------------------------------------------+
+| cfg_rst_n    | AXI4-Lite      | The first access after the readies rise gets a normal    |
+|              |                | response from registers at their reset values.           |
++--------------+----------------+----------------------------------------------------------+
+| cfg_rst_n    | ISP stream     | The next start-of-stripe packet waits for RUN, which is  |
+|              |                | 0.                                                       |
++--------------+----------------+----------------------------------------------------------+
+| npu_rst_n    | NPU link       | Words are taken once npu_map_ready rises. Data words     |
+|              |                | before the first header are dropped without a count.     |
++--------------+----------------+----------------------------------------------------------+
+
+10. Requests that meet
+======================
+
+Where two requests can meet on one address or resource, the outcome is given in
+the next table, or the table states that the order is free.
+
++------------------------------------+--------------------------------------------------+
+| Case                               | Outcome                                          |
++====================================+==================================================+
+| AW and W handshakes of one write,  | The order is free. The slave takes each when it  |
+| in either order or in the same     | is offered and performs the write once it holds  |
+| cycle                              | both.                                            |
++------------------------------------+--------------------------------------------------+
+| A second write offered before the  | axil_awready and axil_wready stay low until that |
+| B handshake of the first           | handshake. A second read waits for the R         |
+|                                    | handshake in the same way.                       |
++------------------------------------+--------------------------------------------------+
+| A read and a write in progress     | Both complete, and their order is free. A read   |
+| together                           | of the register being written returns the old or |
+|                                    | the new value. A read whose AR handshake follows |
+|                                    | the B handshake of the write returns the new     |
+|                                    | value.                                           |
++------------------------------------+--------------------------------------------------+
+| A write of ROWS, a tap register or | The stripe keeps the values that it took at its  |
+| CTRL.RUN while a stripe runs       | start. The new values act from the next stripe   |
+|                                    | start.                                           |
++------------------------------------+--------------------------------------------------+
+| COEF_COMMIT or COEF_READ while RUN | SLVERR, and nothing changes.                     |
+| is 1, while IDLE is 0 or while the |                                                  |
+| core is in reset, which includes   |                                                  |
+| any commit during traffic          |                                                  |
++------------------------------------+--------------------------------------------------+
+| A start-of-stripe packet while RUN | isp_tready holds the packet until RUN is 1 and   |
+| is 0 or while the previous stripe  | the previous stripe has ended.                   |
+| has not ended                      |                                                  |
++------------------------------------+--------------------------------------------------+
+| A header while a map is filling    | The filling map is dropped and counted in        |
+|                                    | MAP_SHORT, and the new map starts (section 5.3,  |
+|                                    | rule 1).                                         |
++------------------------------------+--------------------------------------------------+
+| A header while both slots hold     | The map not in use by the current stripe is      |
+| complete maps                      | overwritten, or the older one when none is in    |
+|                                    | use, and counted in MAP_DROPPED (rule 3).        |
++------------------------------------+--------------------------------------------------+
+| A header for a frame of its stream | The map is dropped with its 15*TR data words and |
+| that has already started           | counted in MAP_DROPPED (rule 2).                 |
++------------------------------------+--------------------------------------------------+
+| A stripe starting while the map of | The stripe runs plain and is counted in          |
+| its frame is still filling         | MAP_MISSES. Later stripes of the frame use the   |
+|                                    | map once it is complete.                         |
++------------------------------------+--------------------------------------------------+
+| Two complete maps of one frame     | The newer one is used.                           |
++------------------------------------+--------------------------------------------------+
+| The last map word and the first    | With at least 200 core_clk cycles between them   |
+| beat of its stripe close together  | the map is used. With fewer the order is free,   |
+|                                    | and the stripe either uses the map or counts a   |
+|                                    | miss.                                            |
++------------------------------------+--------------------------------------------------+
+| cfg_rst_n during a COEF_COMMIT or  | No response is given. A commit is carried out in |
+| COEF_READ                          | full or not at all, and which one is free. No    |
+|                                    | other word of the stores changes.                |
++------------------------------------+--------------------------------------------------+
+| core_rst_n during a COEF_COMMIT or | The waiting access gets SLVERR once the cfg      |
+| COEF_READ                          | domain sees the reset. The word is written into  |
+|                                    | every lane or into none, and which one is free.  |
+|                                    | After a COEF_READ, COEF_DATA0 to COEF_DATA7 hold |
+|                                    | either the staged word or lane 0's word, and     |
+|                                    | which one is free.                               |
++------------------------------------+--------------------------------------------------+
+| npu_rst_n during a map transfer    | The filling map is dropped and counted in        |
+|                                    | MAP_SHORT. Complete maps stay, and the receiver  |
+|                                    | waits for a header.                              |
++------------------------------------+--------------------------------------------------+
+| core_rst_n during a map transfer   | Every map is lost and the counters clear. Words  |
+|                                    | taken before the npu side enters reset are lost, |
+|                                    | and the receiver waits for a header.             |
++------------------------------------+--------------------------------------------------+
+| A valid held across a reset edge   | The transfer is not taken while its domain is in |
+| on any port                        | reset, and it is taken once after the ready      |
+|                                    | rises.                                           |
++------------------------------------+--------------------------------------------------+
+| out_tready changing in every cycle | Each beat is taken exactly once, at the edge     |
+|                                    | where out_tvalid and out_tready are both high.   |
++------------------------------------+--------------------------------------------------+
