@@ -96,7 +96,8 @@
       "+test=coef",
       "+test=workload",
       "+test=axi"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sru_model.py",
