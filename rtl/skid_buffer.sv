@@ -18,7 +18,8 @@ module skid_buffer #(
   logic              wr_ptr;
   logic              rd_ptr;
   logic [1:0]        count;
-  logic [1:0]        count_next;
+  logic [1:0]        count_hold;
+  logic [1:0]        count_pop;
   logic              push;
   logic              pop;
 
@@ -27,7 +28,9 @@ module skid_buffer #(
   assign pop       = out_valid && out_ready;
   assign out_data  = entry[rd_ptr];
 
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  // Both next counts come from registers; the late out_ready only selects
+  assign count_hold = count + {1'b0, push};
+  assign count_pop  = count + {1'b0, push} - 2'd1;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -49,8 +52,13 @@ module skid_buffer #(
       if (pop) begin
         rd_ptr <= !rd_ptr;
       end
-      count    <= count_next;
-      in_ready <= (count_next != 2'd2);
+      if (pop) begin
+        count    <= count_pop;
+        in_ready <= (count_pop != 2'd2);
+      end else begin
+        count    <= count_hold;
+        in_ready <= (count_hold != 2'd2);
+      end
     end
   end
 
