@@ -1,0 +1,76 @@
+# =============================================================================
+# place.tcl : global placement, scan stitching and placed timing
+# =============================================================================
+source flow/common.tcl
+source flow/stitch.tcl
+source flow/vt.tcl
+load_stage scan
+source $platform_dir/fastroute.tcl
+
+set reports $build_dir/place
+file mkdir $reports
+
+# scan_en is held low in the functional constraints. Freed here, it gets its
+# buffer tree from the repair below like any other wide net.
+unset_case_analysis [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Global placement and scan chains
+# -----------------------------------------------------------------------------
+global_placement -density $placement_density -timing_driven -routability_driven
+
+stitch_scan_chains $reports/chains.rpt
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# SLVT cells on the paths with the most slack go back to LVT until SLVT is
+# within its share of the cells.
+limit_slvt_share $slvt_share_max
+
+# Rebuffering for timing can leave slews over the library limit.
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end \
+  -digits 1 > $reports/worst_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/worst_paths.rpt
+file delete $reports/worst_paths_by_clock.rpt
+foreach clock {core_clk cfg_clk npu_clk} {
+  report_checks -path_delay max -path_group $clock -fields {slew cap fanout} \
+    -digits 1 >> $reports/worst_paths_by_clock.rpt
+}
+report_checks -path_delay max -from [get_ports out_tready] -group_path_count 5 \
+  -fields {slew cap fanout} -digits 1 > $reports/out_tready.rpt
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/summary.rpt
+
+set summary [open $reports/summary.rpt a]
+lassign [cell_counts] cells slvt area
+puts $summary [format "cells %d slvt %d share %.1f%%" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "cell area %.1f um2" $area]
+close $summary
+
+# Global route for congestion only; the placed database is saved above.
+tee -file $reports/global_route.rpt [list global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt]
+
+if {$slvt > $slvt_share_max * $cells} {
+  error "place: SLVT takes more than [expr {100 * $slvt_share_max}]% of the cells"
+}

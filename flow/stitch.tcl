@@ -1,0 +1,132 @@
+# =============================================================================
+# stitch.tcl : scan chains stitched by location within each clock domain
+# =============================================================================
+source constraints/scan_chains.tcl
+
+# First stage of every synchronizer, which no chain may end on
+set sync_first_stage {*u_sync*stage1*}
+
+# Net on an output pin, made if the pin drives nothing yet
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Serpentine order through bands of the given height
+proc serpentine {entries band} {
+  set rows [dict create]
+  foreach entry $entries {
+    lassign $entry x y inst
+    dict lappend rows [expr {int($y / $band)}] $entry
+  }
+  set order {}
+  set flip 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -real -index 0 [dict get $rows $row]]
+    if {$flip} { set sorted [lreverse $sorted] }
+    lappend order {*}$sorted
+    set flip [expr {!$flip}]
+  }
+  return $order
+}
+
+proc stitch_scan_chains {report_file} {
+  global scan_chain_clocks sync_first_stage
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+
+  # Registers by clock domain
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "stitch: [$inst getName] has no clock port"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $clock [list [dbu $x] [dbu $y] $inst]
+  }
+  foreach clock [dict keys $domains] {
+    if {$clock ni $scan_chain_clocks} {
+      error "stitch: no chain is planned for the [llength [dict get $domains $clock]] registers of $clock"
+    }
+  }
+
+  # Chains of a domain take equal slices across the die from west to east
+  puts $report [format "%-6s %-10s %8s   %s" chain clock length "first / last"]
+  set chain_of_clock [dict create]
+  for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    dict lappend chain_of_clock [lindex $scan_chain_clocks $chain] $chain
+  }
+  dict for {clock chains} $chain_of_clock {
+    if {![dict exists $domains $clock]} {
+      error "stitch: $clock has chains but no registers"
+    }
+    set entries [lsort -real -index 0 [dict get $domains $clock]]
+    set count [llength $entries]
+    set slices [llength $chains]
+    set start 0
+    set index 0
+    foreach chain $chains {
+      incr index
+      set end [expr {$index * $count / $slices}]
+      set members [lrange $entries $start [expr {$end - 1}]]
+      set start $end
+      set order [lmap entry [serpentine $members 10.0] { lindex $entry 2 }]
+
+      # A chain never ends on a synchronizer's first stage
+      set last [expr {[llength $order] - 1}]
+      for {set swap $last} {$swap >= 0} {incr swap -1} {
+        if {![string match $sync_first_stage [[lindex $order $swap] getName]]} break
+      }
+      if {$swap < 0} {
+        error "stitch: chain $chain holds only synchronizer first stages"
+      }
+      set tail [lindex $order $swap]
+      set order [lreplace $order $swap $swap]
+      lappend order $tail
+
+      set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "stitch: chain $chain has no scan ports"
+      }
+      set net [$scan_in getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+      }
+      set position 0
+      foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net [$inst findITerm QN] "scan_chain_${chain}_$position"]
+        incr position
+      }
+
+      # The scan output leaves its tie cell for the chain's last register
+      set old [$scan_out getNet]
+      if {$old ne "NULL"} {
+        $scan_out disconnect
+        if {![llength [$old getBTerms]]} {
+          foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+              odb::dbInst_destroy $inst
+            }
+          }
+          if {![llength [$old getITerms]]} {
+            odb::dbNet_destroy $old
+          }
+        }
+      }
+      $scan_out connect $net
+      puts $report [format "%-6d %-10s %8d   %s / %s" $chain $clock [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    }
+  }
+  close $report
+}
