@@ -271,10 +271,11 @@ def case_workload():
     rows = 136
     bands = model.band_count(rows)
     roi = np.zeros((bands, model.FRAME_TILES), dtype=np.int64)
-    for band in range(bands):
-        for first in range(0, model.FRAME_TILES, model.STRIPE_TILES):
-            picked = rng.permutation(model.STRIPE_TILES)[:12]
-            roi[band, first + picked] = 1
+    # The same 12 ROI columns in every band, so that the lanes' schedule
+    # repeats band after band and the steady-state window holds whole periods.
+    for first in range(0, model.FRAME_TILES, model.STRIPE_TILES):
+        picked = rng.permutation(model.STRIPE_TILES)[:12]
+        roi[:, first + picked] = 1
     classes = rng.integers(0, 4, size=roi.shape)
     words = map_words(0, 1, roi | (classes << 1))
     return {

@@ -651,17 +651,19 @@ module sru_tb;
       stripe_pixels++;
     end
 
-    // Steady-state window of the throughput figure
+    // Steady-state window of the throughput figure: from the first beat of
+    // band 2 to the first beat of the band after the last full one, so that
+    // both ends fall at the same point of the repeating schedule
     if (band == 2 && measure_first < 0) begin
       measure_first = edge_index;
       measure_base  = luma_total;
     end
+    if (band == last_full_band(case_rows) + 1 && measure_last < 0 && measure_first >= 0) begin
+      measure_last   = edge_index;
+      measure_pixels = luma_total - measure_base;
+    end
     if (plane == 0) begin
       luma_total += longint'(pixels);
-      if (band == last_full_band(case_rows)) begin
-        measure_last   = edge_index;
-        measure_pixels = luma_total - measure_base;
-      end
     end
   endtask
 
@@ -1962,8 +1964,8 @@ module sru_tb;
     real figure;
     run_case("workload", 1'b0);
     if (measure_first < 0 || measure_last <= measure_first || measure_pixels <= 0) begin
-      fail($sformatf("no steady-state window: first beat of band 2 at %0d, last luma beat of band %0d at %0d",
-                     measure_first, last_full_band(case_rows), measure_last));
+      fail($sformatf("no steady-state window: first beat of band 2 at %0d, first beat of band %0d at %0d",
+                     measure_first, last_full_band(case_rows) + 1, measure_last));
       return;
     end
     figure = real'(measure_pixels) / real'(measure_last - measure_first);
