@@ -197,8 +197,10 @@ module csr (
                 ADDR_CHROMA_TAPS1: chroma_taps1 <= wr_data;
                 ADDR_COEF_ADDR:    coef_addr    <= wr_data[7:0];
                 default: begin
-                  if (wr_addr >= ADDR_COEF_DATA0 && wr_addr <= ADDR_COEF_DATA7) begin
-                    coef_data[32*wr_addr[4:2] +: 32] <= wr_data;
+                  for (int word = 0; word < 8; word++) begin
+                    if (wr_addr == ADDR_COEF_DATA0 + 12'(4 * word)) begin
+                      coef_data[32*word +: 32] <= wr_data;
+                    end
                   end
                 end
               endcase

@@ -270,13 +270,21 @@ module seam_blender
     if (head_luma) begin
       own_left                   = edge_luma_left[head_lane];
       own_right                  = edge_luma_right[head_lane];
-      own_left[16*head_row +: 16]  = head_data[15:0];
-      own_right[16*head_row +: 16] = head_data[255:240];
+      for (int row = 0; row < 4; row++) begin
+        if (head_row == 2'(row)) begin
+          own_left[16*row +: 16]  = head_data[15:0];
+          own_right[16*row +: 16] = head_data[255:240];
+        end
+      end
     end else begin
       own_left                           = edge_chroma_left[head_lane];
       own_right                          = edge_chroma_right[head_lane];
-      own_left[8*{head_row, head_cr} +: 8]  = head_data[7:0];
-      own_right[8*{head_row, head_cr} +: 8] = head_data[127:120];
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        if ({head_row, head_cr} == 3'(byte_index)) begin
+          own_left[8*byte_index +: 8]  = head_data[7:0];
+          own_right[8*byte_index +: 8] = head_data[127:120];
+        end
+      end
     end
   end
 
