@@ -1,7 +1,8 @@
 # =============================================================================
-# Makefile : build of the sru block from RTL to placed layout
+# Makefile : build, tests and checks of the sru block
 # =============================================================================
 include tools/tools.mk
+include tools/unit.mk
 
 BUILD     := build
 LANES     ?= 2
@@ -14,9 +15,44 @@ FLOW      := flow/common.tcl flow/settings.tcl
 PLATFORM  := $(BUILD)/platform/asap7_tech_7m.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan grid scan place check check-fails early counts clean-layout
+.PHONY: all test model-test unit bench platform synth floorplan grid scan place check check-fails early \
+        counts clean-layout
 
 all: place check
+
+# -----------------------------------------------------------------------------
+# Tests run by continuous integration
+# -----------------------------------------------------------------------------
+test: model-test unit bench place check check-fails early
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Unit benches, each on its own unit
+UNIT := $(BUILD)/unit
+
+unit: $(UNIT)/seam/vectors $(UNIT)/lane/vectors
+	$(call unit_sim,map_tb,rtl/sync_cell.sv rtl/sram_256x64.sv tb/models/fakeram_256x64.sv \
+	  rtl/npu_rx.sv rtl/map_fifo.sv rtl/tile_map.sv tests/unit/map_tb.sv,$(UNIT)/map/map.log,+seed=1)
+	$(call unit_sim,csr_tb,rtl/sync_cell.sv rtl/csr.sv rtl/csr_core.sv tests/unit/csr_tb.sv,$(UNIT)/csr/csr.log,+seed=1)
+	$(call unit_sim,input_tb,rtl/sru_pkg.sv rtl/isp_rx.sv rtl/line_buffer.sv rtl/sram_256x64.sv \
+	  tb/models/fakeram_256x64.sv tests/unit/input_tb.sv,$(UNIT)/input/input.log,--seed 1)
+	$(call unit_sim,scheduler_tb,rtl/sru_pkg.sv rtl/tile_scheduler.sv tests/unit/scheduler_tb.sv,$(UNIT)/scheduler/scheduler.log,--seed 1)
+	$(call unit_sim,packer_tb,rtl/skid_buffer.sv rtl/packer.sv tests/unit/packer_tb.sv,$(UNIT)/packer/packer.log,+seed=2)
+	$(call unit_sim,seam_tb,rtl/sru_pkg.sv rtl/sram_256x64.sv tb/models/fakeram_256x64.sv rtl/skid_buffer.sv \
+	  rtl/packer.sv rtl/seam_beats.sv rtl/seam_blender.sv tests/unit/seam_tb.sv,$(UNIT)/seam/seam.log,+vectors=$(UNIT)/seam/vectors +seed=3)
+	$(call unit_sim,lane_tb,rtl/sru_pkg.sv $(wildcard rtl/lane*.sv) rtl/coef_store.sv rtl/clock_gate.sv \
+	  rtl/sram_256x128.sv tb/models/fakeram_256x128.sv tb/models/icg_cell.sv tests/unit/lane_tb.sv,$(UNIT)/lane/lane.log,+vectors=$(UNIT)/lane/vectors +slots=2)
+
+$(UNIT)/seam/vectors: tests/unit/seam_vectors.py
+	python3 tests/unit/seam_vectors.py $@
+
+$(UNIT)/lane/vectors: tests/unit/lane_vectors.py model/sru_model.py
+	python3 tests/unit/lane_vectors.py $@ --seed 1
+
+# Top-level bench, coverage and mutants, judged by the sign-off command
+bench:
+	signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # -----------------------------------------------------------------------------
 # Seven-layer platform
