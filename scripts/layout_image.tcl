@@ -16,7 +16,12 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution 0.25 \
+save_image -resolution $resolution \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $::env(PNG)
 exit
