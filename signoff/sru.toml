@@ -13,6 +13,16 @@ synth = "build/synth/sru_top.v"
 def   = "build/route/sru_top.def"
 gds   = "build/gds/sru_top.gds"
 
+# Seven-layer platform, derived from the kit at build time
+[platform]
+lef = [
+  "build/platform/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef",
+  "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef",
+]
+
 # Memories
 [[macro]]
 name  = "fakeram_256x64"
