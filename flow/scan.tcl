@@ -51,5 +51,24 @@ if {$kept} {
 }
 puts "scan: $swapped registers swapped for scan flip-flops"
 
+# -----------------------------------------------------------------------------
+# Clock gates open in shift
+# -----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Every gate's
+# SE goes to scan_en, so that registers behind a closed gate still shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan: $opened clock gates given scan_en as test enable"
+
 global_connect
 save_stage scan
