@@ -11,138 +11,144 @@ its budgets, and reported only faults that they could show with a failing case.
 Rows R13 to R18 are faults of later changes to the architecture, which were
 reviewed in the same way. The next table gives each fault with its severity,
 the fix now in *Psephite-SRU Plan* and *Psephite-SRU Interface* or the reason
-for none, and the bench run or check that covers it. High marks a fault that
+for none, and what covers it. That is a run of the top-level testbench
+(``+test=NAME``), a unit bench in ``tests/unit``, a check, or a layout run
+whose record is kept with the runs. The layout figures named here are placed
+ones, and the signed-off figures are still to come. High marks a fault that
 breaks function, throughput or sign-off, and medium one that costs margin or
 leaves a case unchecked.
 
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by           |
-+======+====================================+==========+======================================+======================+
-| R1   | out_tready was registered at the   | high     | The port register bank (179          | +test=backpressure,  |
-|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | sign-off timing of   |
-|      | taken at edge k, but a registered  |          | out_tready and sits at the east pins | the functional mode  |
-|      | ready is seen only at k+1, so a    |          | behind a balanced buffer tree. A     | on the out_tready    |
-|      | beat is sent twice when ready      |          | two-entry skid buffer gives the      | path                 |
-|      | rises and lost when it falls.      |          | packer a registered ready.           |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R2   | The seam strips held only the      | high     | Each seam keeps whichever side       | +test=seams against  |
-|      | right and lower edges of the first |          | arrives first, with a valid bit for  | the model, and the   |
-|      | tile. Tile 5 (plain) on lane 1     |          | each group of rows. The scheduler    | assertion that no    |
-|      | finishes at cycle 525 while tile 4 |          | starts (b+1, c) only after (b, c-1), | slot group is        |
-|      | (ROI) is at row 16, so the left    |          | (b, c) and (b, c+1) have retired.    | written while it     |
-|      | edge of tile 5 had nowhere to      |          |                                      | holds data           |
-|      | wait. An early start of band b+1   |          |                                      |                      |
-|      | also overwrote the lower edges of  |          |                                      |                      |
-|      | band b.                            |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R3   | A literal 4-pixel overlap needs    | high     | The overlap is the four pixels that  | +test=seams, the     |
-|      | 36x36 output pixels a tile, 27%    |          | straddle each edge, cross-faded      | figure of            |
-|      | more lane cycles, which gives 2.26 |          | between the two tiles extended       | +test=workload       |
-|      | pixels a cycle with two lanes,     |          | across it. The plan states the       |                      |
-|      | below 2.85.                        |          | reason.                              |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R4   | A 1080-row frame has 67.5 bands.   | medium   | The last band has 16x8 tiles of 256  | +test=short_band,    |
-|      | Padding the last band to full      |          | or 512 cycles. The figure counts     | +test=workload       |
-|      | tiles costs 5,376 cycles a stripe  |          | whole steady-state bands, from the   |                      |
-|      | against 1,768 of margin, and the   |          | third band to the last full band.    |                      |
-|      | measuring window was not stated.   |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R5   | A coefficient commit during        | medium   | A commit is accepted only while RUN  | +test=coef           |
-|      | traffic reached lane 1 at once and |          | is 0 and the engine is idle, and it  |                      |
-|      | lane 0 up to 6,144 cycles later,   |          | writes every lane in one cycle. At   |                      |
-|      | so one frame mixed old and new     |          | any other time it gets SLVERR and    |                      |
-|      | words unpredictably.               |          | changes nothing.                     |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R6   | Map words were matched to frames   | high     | Each map starts with a header that   | +test=maps,          |
-|      | by count alone. After npu_rst_n at |          | carries its stream and, since R16,   | +test=reset_npu      |
-|      | word 500 of 1,020, the rest of     |          | its frame number. After any reset    |                      |
-|      | frame F and the start of F+1 were  |          | the receiver drops words until a     |                      |
-|      | stored as the map of F+1, and      |          | header. A frame uses a map only if   |                      |
-|      | every later map stayed shifted.    |          | it is complete and matches, and      |                      |
-|      |                                    |          | otherwise runs plain and counts a    |                      |
-|      |                                    |          | miss.                                |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R7   | The ready outputs were reset       | medium   | Each ready is gated by the same      | +test=reset_core,    |
-|      | synchronously. npu_map_ready then  |          | synchronized reset that resets the   | +test=reset_cfg,     |
-|      | stayed high after npu_rst_n had    |          | logic behind it (made fully          | +test=reset_npu      |
-|      | reset the logic behind it, and     |          | synchronous by R13). The core reset  |                      |
-|      | axil_awready took a coefficient    |          | is brought into the cfg domain, and  |                      |
-|      | write while the core was in reset. |          | core-side registers then answer      |                      |
-|      |                                    |          | SLVERR.                              |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R8   | The plan ran the buses east on M5  | high     | The line buffers form a spine, and   | global route with no |
-|      | and M6, but M5 is vertical. M6     |          | the window buses leave it north and  | overflow at the      |
-|      | alone over the coefficient columns |          | south on M5 and M7. Since R15 the    | first placement      |
-|      | gave 1,575 usable tracks against   |          | lane records and coefficient words   |                      |
-|      | 1,664 bus bits.                    |          | cross the coefficient block on M6.   |                      |
-|      |                                    |          | The plan keeps a track table for     |                      |
-|      |                                    |          | every layer and checks the main      |                      |
-|      |                                    |          | buses against it.                    |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R9   | A column of four 42 um macros with | high     | Spine columns hold two macros (88    | placement check      |
-|      | halos needs 180 to 198 um against  |          | um). The height and width tables are | (macros inside the   |
-|      | a core of 180 um.                  |          | recomputed at the first synthesis    | core, halos,         |
-|      |                                    |          | and at every outline change.         | keep-outs,           |
-|      |                                    |          |                                      | orientation)         |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R10  | The flow through detailed routing  | medium   | No change. The router is reported to | CI time record, with |
-|      | of about 94,000 cells was          |          | take 80,000 cells to GDS in about    | any flow past 30     |
-|      | estimated at 85 to 160 minutes,    |          | three minutes on the build machine,  | minutes written down |
-|      | against the 30-minute aim of CI.   |          | so the estimate does not hold.       | with its cause       |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R11  | The locked ceiling of 160,000      | medium   | The synthesis report fails above     | synthesis size       |
-|      | cells let synthesis grow far past  |          | 110,000 synthesized cells. The       | check, seen to fail  |
-|      | the 110,000 cells that the         |          | locked ceiling stays as the          | once on a lowered    |
-|      | sign-off run fits on the build     |          | specification's upper bound.         | bound                |
-|      | machine in one level.              |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of   |
-|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | the shift mode       |
-|      | and the scan inputs were never     |          |                                      |                      |
-|      | timed.                             |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R13  | Asynchronous reset assertion       | high     | Every reset pin is synchronized on   | +test=reset_core,    |
-|      | reached running logic in other     |          | both edges by a plain two-stage      | +test=reset_cfg,     |
-|      | domains. core_rst_n could fall     |          | synchronizer in each receiving       | +test=reset_npu,     |
-|      | near a cfg_clk edge during a       |          | domain, and the readies are gated    | +test=reset_all,     |
-|      | commit decision, npu_rst_n alone   |          | with the synchronized reset. The     | crossings check      |
-|      | could drop the core-side FIFO      |          | minimum reset length of 16 ns with   |                      |
-|      | reset in mid-cycle, and readies    |          | the clocks running covers the added  |                      |
-|      | could fall in mid-cycle into the   |          | cycles.                              |                      |
-|      | masters' flip-flops.               |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R14  | Pixels where four tiles meet had   | high     | A corner is the vertical-seam blend  | +test=seams, the     |
-|      | no defined result, and their data  |          | followed by the horizontal one. Its  | model                |
-|      | was overwritten when tile C reused |          | 12 bytes of upper blended pixels     |                      |
-|      | the horizontal slot after tiles A  |          | wait in one of 29 corner slots in    |                      |
-|      | and B.                             |          | the spare space of the strips until  |                      |
-|      |                                    |          | the lower pair blends, which uses    |                      |
-|      |                                    |          | 766 of the 768 words.                |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R15  | The coefficient SRAMs were turned  | high     | Only R0, MX, MY and R180 are used.   | placement check      |
-|      | by 90 degrees, which a FinFET      |          | The coefficient macros stand upright | (macro orientation)  |
-|      | process does not allow.            |          | at the east end, stacked two high    |                      |
-|      |                                    |          | (168 um), and the zones are          |                      |
-|      |                                    |          | recomputed before the outline        |                      |
-|      |                                    |          | freeze.                              |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R16  | A late NPU map was applied to the  | high     | The map header and isp_tuser carry a | +test=maps           |
-|      | next frame of the same stream.     |          | 4-bit frame number, matched with the |                      |
-|      |                                    |          | stream. At each frame start the maps |                      |
-|      |                                    |          | of earlier or missed frames of that  |                      |
-|      |                                    |          | stream are released, and a map for a |                      |
-|      |                                    |          | frame that has already started is    |                      |
-|      |                                    |          | dropped.                             |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R17  | The NPU port took words while its  | medium   | npu_map_ready is gated by the        | +test=reset_core,    |
-|      | FIFO was held in reset by the core |          | npu-side reset of the FIFO, which    | +test=reset_npu      |
-|      | domain.                            |          | includes core_rst_n brought into the |                      |
-|      |                                    |          | npu domain, and npu_rx searches for  |                      |
-|      |                                    |          | a header until that reset ends.      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
-| R18  | The order of luma and chroma rows  | high     | The stream sends two luma rows and   | every bench run      |
-|      | on the ISP stream was not defined, |          | then their CbCr row, repeated. The   |                      |
-|      | and a sender of whole planes would |          | interface states it, and isp_rx, the |                      |
-|      | hang the block, whose rings hold   |          | model and the bench use it.          |                      |
-|      | 40 luma rows.                      |          |                                      |                      |
-+------+------------------------------------+----------+--------------------------------------+----------------------+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| R1   | out_tready was registered at the   | high     | The port register bank (179          | +test=backpressure, unit bench     |
+|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | packer_tb, the out_tready path at  |
+|      | taken at edge k, but a registered  |          | out_tready and sits at the east pins | +37.3 ps (run placement_gated,     |
+|      | ready is seen only at k+1, so a    |          | behind a balanced buffer tree. A     | placed, routed figure pending)     |
+|      | beat is sent twice when ready      |          | two-entry skid buffer gives the      |                                    |
+|      | rises and lost when it falls.      |          | packer a registered ready, and the   |                                    |
+|      |                                    |          | late ready only selects its next     |                                    |
+|      |                                    |          | count.                               |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R2   | The seam strips held only the      | high     | Each seam keeps whichever side       | +test=seams against the model,     |
+|      | right and lower edges of the first |          | arrives first, with a valid bit for  | unit benches seam_tb and           |
+|      | tile. Tile 5 (plain) on lane 1     |          | each group of rows. The scheduler    | scheduler_tb, and the assertion    |
+|      | finishes at cycle 525 while tile 4 |          | starts (b+1, c) only after (b, c-1), | that no slot group is written      |
+|      | (ROI) is at row 16, so the left    |          | (b, c) and (b, c+1) have retired.    | while it holds data                |
+|      | edge of tile 5 had nowhere to      |          |                                      |                                    |
+|      | wait. An early start of band b+1   |          |                                      |                                    |
+|      | also overwrote the lower edges of  |          |                                      |                                    |
+|      | band b.                            |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R3   | A literal 4-pixel overlap needs    | high     | The overlap is the four pixels that  | +test=seams, and the figure of     |
+|      | 36x36 output pixels a tile, 27%    |          | straddle each edge, cross-faded      | +test=workload, 2.857 px/cycle     |
+|      | more lane cycles, which gives 2.26 |          | between the two tiles extended       | (run bench_workload)               |
+|      | pixels a cycle with two lanes,     |          | across it. The plan states the       |                                    |
+|      | below 2.85.                        |          | reason.                              |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R4   | A 1080-row frame has 67.5 bands.   | medium   | The last band has 16x8 tiles of 256  | +test=short_band, +test=workload   |
+|      | Padding the last band to full      |          | or 512 cycles. The figure is         |                                    |
+|      | tiles costs 5,376 cycles a stripe  |          | measured over whole bands at the     |                                    |
+|      | against 1,768 of margin, and the   |          | same point of a repeating schedule   |                                    |
+|      | measuring window was not stated.   |          | (*Psephite-SRU Plan*, section 4).    |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R5   | A coefficient commit during        | medium   | A commit is accepted only while RUN  | +test=coef, unit bench csr_tb      |
+|      | traffic reached lane 1 at once and |          | is 0 and the engine is idle, and it  |                                    |
+|      | lane 0 up to 6,144 cycles later,   |          | writes every lane in one cycle. At   |                                    |
+|      | so one frame mixed old and new     |          | any other time it gets SLVERR and    |                                    |
+|      | words unpredictably.               |          | changes nothing.                     |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R6   | Map words were matched to frames   | high     | Each map starts with a header that   | +test=maps, +test=reset_npu, unit  |
+|      | by count alone. After npu_rst_n at |          | carries its stream and, since R16,   | bench map_tb                       |
+|      | word 500 of 1,020, the rest of     |          | its frame number. After any reset    |                                    |
+|      | frame F and the start of F+1 were  |          | the receiver drops words until a     |                                    |
+|      | stored as the map of F+1, and      |          | header. A frame uses a map only if   |                                    |
+|      | every later map stayed shifted.    |          | it is complete and matches, and      |                                    |
+|      |                                    |          | otherwise runs plain and counts a    |                                    |
+|      |                                    |          | miss.                                |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R7   | The ready outputs were reset       | medium   | Each ready is gated by the same      | +test=reset_core, +test=reset_cfg, |
+|      | synchronously. npu_map_ready then  |          | synchronized reset that resets the   | +test=reset_npu, unit benches      |
+|      | stayed high after npu_rst_n had    |          | logic behind it (made fully          | csr_tb and map_tb                  |
+|      | reset the logic behind it, and     |          | synchronous by R13). The core reset  |                                    |
+|      | axil_awready took a coefficient    |          | is brought into the cfg domain, and  |                                    |
+|      | write while the core was in reset. |          | core-side registers then answer      |                                    |
+|      |                                    |          | SLVERR.                              |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R8   | The plan ran the buses east on M5  | high     | The line buffers form a spine, and   | global route at placement, 11      |
+|      | and M6, but M5 is vertical. M6     |          | the window buses leave it north and  | edges over capacity, at most 3     |
+|      | alone over the coefficient columns |          | south on M5 and M7. Since R15 the    | horizontal tracks and no vertical  |
+|      | gave 1,575 usable tracks against   |          | half 1 coefficient pins and the      | (run placement_gated, placed,      |
+|      | 1,664 bus bits.                    |          | beats cross the half 0 coefficient   | routed figure pending)             |
+|      |                                    |          | column on M6. The plan keeps a track |                                    |
+|      |                                    |          | table for every layer and checks the |                                    |
+|      |                                    |          | main buses against it.               |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R9   | A column of four 42 um macros with | high     | Spine columns hold two macros (88    | the floorplan check                |
+|      | halos needs 180 to 198 um against  |          | um). The height and width tables are | ``scripts/check_floorplan.py``     |
+|      | a core of 180 um.                  |          | recomputed at the first synthesis    | (macros inside the core, halos,    |
+|      |                                    |          | and at every outline change.         | keep-outs, orientation), run by    |
+|      |                                    |          |                                      | ``make check`` and seen to fail on |
+|      |                                    |          |                                      | bad inputs by ``make check-fails`` |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R10  | The flow through detailed routing  | medium   | No change. The router is reported to | the CI time that each CI run       |
+|      | of about 94,000 cells was          |          | take 80,000 cells to GDS in about    | prints, with any flow past 30      |
+|      | estimated at 85 to 160 minutes,    |          | three minutes on the build machine,  | minutes written down in runs/ with |
+|      | against the 30-minute aim of CI.   |          | so the estimate does not hold.       | its cause                          |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R11  | The locked ceiling of 160,000      | medium   | The synthesis report fails above     | synthesis size check, seen to fail |
+|      | cells let synthesis grow far past  |          | 110,000 synthesized cells. The       | on a lowered bound, and 99,804     |
+|      | the 110,000 cells that the         |          | locked ceiling stays as the          | cells at two lanes (run            |
+|      | sign-off run fits on the build     |          | specification's upper bound.         | synthesis_size)                    |
+|      | machine in one level.              |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of the shift mode, |
+|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | still to come                      |
+|      | and the scan inputs were never     |          |                                      |                                    |
+|      | timed.                             |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R13  | Asynchronous reset assertion       | high     | Every reset pin is synchronized on   | +test=reset_core, +test=reset_cfg, |
+|      | reached running logic in other     |          | both edges by a plain two-stage      | +test=reset_npu, +test=reset_all,  |
+|      | domains. core_rst_n could fall     |          | synchronizer in each receiving       | unit benches csr_tb and map_tb,    |
+|      | near a cfg_clk edge during a       |          | domain, and the readies are gated    | and the crossings check of         |
+|      | commit decision, npu_rst_n alone   |          | with the synchronized reset. The     | sign-off                           |
+|      | could drop the core-side FIFO      |          | minimum reset length of 16 ns with   |                                    |
+|      | reset in mid-cycle, and readies    |          | the clocks running covers the added  |                                    |
+|      | could fall in mid-cycle into the   |          | cycles.                              |                                    |
+|      | masters' flip-flops.               |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R14  | Pixels where four tiles meet had   | high     | A corner is the vertical-seam blend  | +test=seams, the model, unit bench |
+|      | no defined result, and their data  |          | followed by the horizontal one. Its  | seam_tb                            |
+|      | was overwritten when tile C reused |          | 12 bytes of upper blended pixels     |                                    |
+|      | the horizontal slot after tiles A  |          | wait in one of 29 corner slots in    |                                    |
+|      | and B.                             |          | the spare space of the strips until  |                                    |
+|      |                                    |          | the lower pair blends, which uses    |                                    |
+|      |                                    |          | 766 of the 768 words.                |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R15  | The coefficient SRAMs were turned  | high     | Only R0, MX, MY and R180 are used.   | the floorplan check (macro         |
+|      | by 90 degrees, which a FinFET      |          | The coefficient macros stand upright | orientation) in ``make check``     |
+|      | process does not allow.            |          | at the east end, stacked two high    |                                    |
+|      |                                    |          | (172 um with the gap between), and   |                                    |
+|      |                                    |          | the zones are recomputed for each    |                                    |
+|      |                                    |          | outline.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R16  | A late NPU map was applied to the  | high     | The map header and isp_tuser carry a | +test=maps, unit bench map_tb      |
+|      | next frame of the same stream.     |          | 4-bit frame number, matched with the |                                    |
+|      |                                    |          | stream. At each frame start the maps |                                    |
+|      |                                    |          | of earlier or missed frames of that  |                                    |
+|      |                                    |          | stream are released, and a map for a |                                    |
+|      |                                    |          | frame that has already started is    |                                    |
+|      |                                    |          | dropped.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R17  | The NPU port took words while its  | medium   | npu_map_ready is gated by the        | +test=reset_core, +test=reset_npu, |
+|      | FIFO was held in reset by the core |          | npu-side reset of the FIFO, which    | unit bench map_tb                  |
+|      | domain.                            |          | includes core_rst_n brought into the |                                    |
+|      |                                    |          | npu domain, and npu_rx searches for  |                                    |
+|      |                                    |          | a header until that reset ends.      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R18  | The order of luma and chroma rows  | high     | The stream sends two luma rows and   | every bench run, unit bench        |
+|      | on the ISP stream was not defined, |          | then their CbCr row, repeated. The   | input_tb                           |
+|      | and a sender of whole planes would |          | interface states it, and isp_rx, the |                                    |
+|      | hang the block, whose rings hold   |          | model and the bench use it.          |                                    |
+|      | 40 luma rows.                      |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+

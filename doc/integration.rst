@@ -9,10 +9,11 @@ Psephite-SRU is delivered as one hard block, the level ``sru`` with the top
 module ``sru_top`` and LANES set to 2, and the SoC carries one instance. Its
 ports, registers and behaviour are specified in *Psephite-SRU Interface*, and
 its floorplan in *Psephite-SRU Plan*, section 9. The outline is a rectangle of
-1.6:1, about 288 by 180 um of core (estimate), fixed at RTL freeze. The ISP
-stream and the NPU link enter on the west edge, the output stream leaves on the
-east edge, AXI4-Lite and the core_clk and cfg_clk pins sit on the north edge,
-and the scan ports on the south edge.
+1.6:1, fixed at RTL freeze. At the latest placement the core is 322.0 by 201.4
+um and the die 324.2 by 203.6 um (run placement_gated). The ISP stream and the
+NPU link enter on the west edge, the output stream leaves on the east edge,
+AXI4-Lite and the core_clk and cfg_clk pins sit on the north edge, and the scan
+ports on the south edge.
 
 2. Clocks
 =========
@@ -70,6 +71,9 @@ in the next table.
 +--------------------+----------------------------------------------------------------+
 | CPU                | The coefficient stores keep their words through every reset,   |
 |                    | but hold unknown words after power-up until they are loaded.   |
+|                    | A COEF_COMMIT or COEF_READ caught by core_rst_n is answered    |
+|                    | OKAY only if it completed, so the CPU repeats one that gets    |
+|                    | SLVERR. One caught by cfg_rst_n gets no response.              |
 +--------------------+----------------------------------------------------------------+
 
 4. Port timing budgets
@@ -94,16 +98,18 @@ Every port, shift    each      10 ns     2.0 ns      7.979 ns
 The block assumes that a BUFx4_ASAP7_75t_L drives each input and that each
 output drives 4 fF. The clock, reset and scan pins carry no budget in the
 functional mode. ``out_tready`` reaches the block with 250 ps of the cycle left
-and loads the whole port register bank, so its path is the block's tightest.
-The figures that sign-off measures are filled into the next table.
+and loads the whole port register bank, so its budget is the block's tightest.
+The figures that sign-off measures are filled into the next table. Until then
+the table gives the placed figure with ideal clocks where one exists.
 
-=====================================================  ====================
+=====================================================  ===========================================
 Figure                                                 Value
-=====================================================  ====================
-Worst slack of the out_tready path, SS                 from sign-off
+=====================================================  ===========================================
+Worst slack of the out_tready path, SS                 +37.3 ps placed (run placement_gated),
+                                                       routed figure pending
 Worst slack between core_clk and cfg_clk, SS           from sign-off
 Insertion delay of core_clk at the registers, SS       from sign-off
-=====================================================  ====================
+=====================================================  ===========================================
 
 5. Seven-layer stack
 ====================
@@ -165,13 +171,15 @@ mode is timed, at 100 MHz on all three clock pins, with 2.0 ns budgets on every
 port. Each chain lies in one clock domain, as the next table shows, and shifts
 on that domain's clock pin.
 
-========  ======  ================  ======================
-Domain    Chains  Ports             Length
-========  ======  ================  ======================
-core_clk  13      bits 0 to 12      from the stitched netlist
-cfg_clk   2       bits 13 and 14    from the stitched netlist
-npu_clk   1       bit 15            from the stitched netlist
-========  ======  ================  ======================
+========  ======  ================  ==========================
+Domain    Chains  Ports             Length (flip-flops)
+========  ======  ================  ==========================
+core_clk  14      bits 0 to 13      1,851 to 1,852
+cfg_clk   1       bit 14            517
+npu_clk   1       bit 15            608
+========  ======  ================  ==========================
+
+The lengths are those stitched at placement (run placement_gated).
 
 9. Hand-off views
 =================

@@ -340,14 +340,14 @@ addresses, with a 12-bit address. Accesses follow these rules:
   progress together (section 10).
 * A write with ``axil_wstrb`` other than 4'hF gets SLVERR and changes nothing.
 * An address that is not in the register map gets SLVERR, and a read of it
-  returns 0. Bits 1:0 of an address must be 0, and the response to any other
-  address is not specified.
-* A write to a read-only register gets SLVERR and changes nothing. A read of a
-  write-only register returns 0 with OKAY.
+  returns 0. An address whose bits 1:0 are not 0 is not in the map, and
+  neither is 0x04C.
+* A write to a read-only register (ID, STATUS or a counter) is answered OKAY
+  and changes nothing. A read of a write-only register returns 0 with OKAY.
 * While the core_clk logic is in reset, as seen in the cfg domain, an access to
   a core-side register (STATUS, the counters, COEF_COMMIT and COEF_READ) gets
-  SLVERR and changes nothing, and a read returns 0. The other registers stay
-  accessible.
+  SLVERR and changes nothing, and a read returns 0. This holds for writes to
+  STATUS and the counters as well. The other registers stay accessible.
 * Unused bits read as 0 and ignore writes.
 
 The responses are OKAY (2'b00) and SLVERR (2'b10).
@@ -456,8 +456,9 @@ at COEF_ADDR into the store of every lane in one core_clk cycle, and the write
 gets OKAY. At any other time the commit gets SLVERR and nothing changes. The
 words that a stripe uses therefore never change inside it. A write of any value
 to COEF_READ, under the same conditions, copies the word at COEF_ADDR of lane 0
-into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. The response to
-either may take several cfg_clk cycles.
+into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. A commit takes
+about 9 core_clk cycles, so the response to either comes several cfg_clk
+cycles after the write. A reset during either is described in section 10.
 
 The staged word stays in COEF_DATA0 to COEF_DATA7 after a commit, and a
 COEF_READ overwrites it. The stores have no reset, keep their contents through
@@ -588,9 +589,10 @@ A domain enters reset at the second or third rising edge of its clock after the
 pin falls, and leaves it at the second or third edge after the pin rises. Every
 ready output (``isp_tready``, ``npu_map_ready``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready``) is the AND of its register and the
-inverse of every synchronized reset of its domain. A ready is therefore low in
-every cycle in which the logic behind it is in reset, it changes only at a
-clock edge, and no port takes a transfer into logic that is in reset.
+inverse of every synchronized reset of its domain. A ready therefore falls at
+the second or third edge after the pin falls, it is low in every cycle in
+which the logic behind it is in reset, it changes only at a clock edge, and no
+port takes a transfer into logic that is in reset.
 ``npu_map_ready`` is also low while core_rst_n holds the npu side of the map
 FIFO in reset. The valid outputs (``out_tvalid``, ``axil_bvalid`` and
 ``axil_rvalid``) are low from the first edge at which their domain is in reset.
@@ -601,17 +603,19 @@ FIFO in reset. The valid outputs (``out_tvalid``, ``axil_bvalid`` and
 Every reset must be held low for at least 16 ns with all three clocks running,
 which is 22.4 core_clk, 11.2 cfg_clk and 16 npu_clk cycles. Resets may be
 asserted and released in any order and combination, with any overlap. The steps
-that a reset must complete are listed in the next table. The longest chain,
-from a pin to the map FIFO pointers settled on the far side or to a waiting
-register access answered, takes about 6 ns, and 16 ns covers it more than
-twice.
+that a reset must complete are listed in the next table. The longest chain
+runs from a pin into the npu domain, through the map FIFO's write pointer
+cleared there, to that pointer seen on the core side. It takes 3.0 + 1.0 + 3.0
++ 2.1 = 9.1 ns, and 16 ns covers it with 6.9 ns to spare. A waiting register
+access is answered within 4.3 + 1.4 = 5.7 ns of the pin.
 
 ==========================================================  =======================================
 Step                                                        Worst case
 ==========================================================  =======================================
 Pin to synchronized reset, 3 edges                          core 2.1 ns, cfg 4.3 ns, npu 3.0 ns
-Reset FIFO pointer seen by the other side, 3 edges          core 2.1 ns, npu 3.0 ns
 Control registers reset, 1 edge                             core 0.7 ns, cfg 1.4 ns, npu 1.0 ns
+Map FIFO pointer cleared, 3 edges after the control reset   core 2.1 ns, npu 3.0 ns
+Cleared FIFO pointer seen by the other side, 3 edges        core 2.1 ns, npu 3.0 ns
 Waiting COEF_COMMIT or COEF_READ answered, 1 cfg edge       1.4 ns
 ==========================================================  =======================================
 
@@ -660,12 +664,13 @@ coefficient word.
 9.5 After release
 -----------------
 
-After a domain leaves reset, each of its ready outputs rises no earlier than
-the second and no later than the eighth edge of its clock, provided the logic
+A domain leaves reset at the second or third edge of its clock after the pin
+rises, and each of its ready outputs rises two edges later, provided the logic
 behind it can accept. ``isp_tready`` also waits for RUN at a start-of-stripe
-packet (section 4.2). A transfer offered in the first cycle after a pin rises
-is held by the low ready until the domain can take it, and it is then taken
-once. The first transfers after each reset are given in the next table.
+packet (section 4.2). A transfer offered across the release, or in the first
+cycle after the pin rises, is held by the low ready and then taken once, no
+earlier than the fifth and no later than the twelfth edge after the pin rises.
+The first transfers after each reset are given in the next table.
 
 +--------------+----------------+----------------------------------------------------------+
 | Reset        | Port           | First transfer                                           |
@@ -758,12 +763,14 @@ the next table, or the table states that the order is free.
 | COEF_READ                          | full or not at all, and which one is free. No    |
 |                                    | other word of the stores changes.                |
 +------------------------------------+--------------------------------------------------+
-| core_rst_n during a COEF_COMMIT or | The waiting access gets SLVERR once the cfg      |
-| COEF_READ                          | domain sees the reset. The word is written into  |
-|                                    | every lane or into none, and which one is free.  |
-|                                    | After a COEF_READ, COEF_DATA0 to COEF_DATA7 hold |
-|                                    | either the staged word or lane 0's word, and     |
-|                                    | which one is free.                               |
+| core_rst_n during a COEF_COMMIT or | A commit writes the word into every lane or into |
+| COEF_READ                          | none, and which one is free. The access gets     |
+|                                    | OKAY if the commit or read completed and SLVERR  |
+|                                    | otherwise, at the latest one cfg_clk edge after  |
+|                                    | the cfg domain sees the reset. After OKAY to a   |
+|                                    | COEF_READ, COEF_DATA0 to COEF_DATA7 hold lane    |
+|                                    | 0's word, and after SLVERR they keep the staged  |
+|                                    | word.                                            |
 +------------------------------------+--------------------------------------------------+
 | npu_rst_n during a map transfer    | The filling map is dropped and counted in        |
 |                                    | MAP_SHORT. Complete maps stay, and the receiver  |

@@ -15,10 +15,10 @@ their edges and leave as 128-bit beats for the NoC bridge.
 
 The block is built in ASAP7 on a seven-layer stack (M1 to M7) and closed at 1.4
 GHz. It is implemented flat as one level, ``sru``, whose top module is
-``sru_top``, with about 80,000 cells and 26 SRAM macros for two lanes. What is
-seen at its ports and registers, including the bit-exact algorithm, is
-specified in *Psephite-SRU Interface*. This document gives the structure that
-implements it, with its floorplan and clocking.
+``sru_top``, with two lanes, 99,804 synthesized cells (run synthesis_size) and
+26 SRAM macros. What is seen at its ports and registers, including the
+bit-exact algorithm, is specified in *Psephite-SRU Interface*. This document
+gives the structure that implements it, with its floorplan and clocking.
 
 2. Units and data flow
 ======================
@@ -43,8 +43,9 @@ tile_map         two map slots, map rules, entry reads for the scheduler        
 tile_scheduler   band readiness, tile dispatch to lanes, retirement                core
 lane (x LANES)   window fetch, gradient bucket, coefficient store, 5x5 filter,     core    2 each
                  polyphase upscaler, output row records
-seam_blender     seam strips, vertical and horizontal blends, corners, beats       core    3
-packer           beat FIFO, skid buffer, port register bank                        core
+seam_blender     record queue, seam strips, vertical and horizontal blends,        core    3
+                 corners, beat queue
+packer           two-entry skid buffer, port register bank                         core
 csr, csr_core    AXI4-Lite registers, coefficient staging, commit, counters        cfg,
                                                                                    core
 ===============  ================================================================  ======  ======
@@ -58,9 +59,12 @@ low or ``out_tready`` is high, on the raw ``out_tready``. With a registered
 ready a beat would be sent twice when ready rises and lost when it falls,
 because the change would be seen one cycle late. ``out_tready`` arrives with
 250 ps left in the cycle (229 ps after setup uncertainty). The bank therefore
-sits at the east pins behind a balanced buffer tree. This is the block's known
-critical path. A two-entry skid buffer in front of the bank gives the beat FIFO
-a registered ready.
+sits at the east pins behind a balanced buffer tree. A two-entry skid buffer in
+front of the bank gives the seam blender's beat queue a registered ready. The
+packer has no other buffer. The skid buffer computes both of its possible next
+counts from registers, and the late ready only selects between them. With an
+adder behind ``out_tready`` the path had -79.7 ps of slack at placement, and
+with the select it has +37.3 ps (run placement_gated).
 
 3. Clocks, resets and modes
 ===========================
@@ -81,10 +85,19 @@ npu_clk    1000 ps  NPU, asynchronous to both                     to core_clk by
 cfg_clk enters on its own port. Its tree is balanced to core_clk's at the
 registers that cross between them, and paths between csr and csr_core are timed
 as single-cycle paths of related clocks, with no synchronizers. A coefficient
-commit or read crosses as a toggle that csr_core registers and compares, and
-the answer returns as a toggle in the same way. npu_clk reaches the core only
-through map_fifo, whose Gray-coded pointers cross through one ``sync_cell`` a
-bit. Its memory is 16 words of 32 flip-flops written on npu_clk.
+commit or read crosses as a four-phase handshake of levels. csr raises a
+request level and holds it until csr_core raises the acknowledge, and a new
+request waits until the acknowledge has fallen. A reset of either side then
+withdraws a request rather than making one, and csr_core keeps an acknowledge
+through its own reset while the request stands, so no reset can invent a
+commit or fake an acknowledge. A commit takes about 9 core_clk cycles.
+
+npu_clk reaches the core only through map_fifo, whose Gray-coded pointers
+cross through one ``sync_cell`` a bit. Its memory is 16 words of 32 flip-flops
+written on npu_clk. core_rst_n and npu_rst_n each reset both sides of the
+FIFO, and each side clears its pointer 3 cycles into its reset, by which time
+the other side is in reset too. A running side therefore never sees the other
+pointer jump.
 
 3.2 Resets
 ----------
@@ -121,10 +134,12 @@ running covers these cycles (*Psephite-SRU Interface*, section 9.2).
 
 Each ready output is the AND of its register and the inverse of its domain's
 synchronized resets. It changes only on a clock edge and is low whenever the
-logic behind it is in reset. ``npu_map_ready`` is also gated by the npu-side
-reset of the FIFO, which includes core_rst_n brought into the npu domain, and
-npu_rx searches for a header until that reset ends. A port therefore never
-takes a word into a FIFO that the other domain holds in reset.
+logic behind it is in reset. It falls at the second or third edge after the
+pin falls, and it rises 2 edges after the synchronized release when the logic
+behind it can accept. ``npu_map_ready`` is also gated by the npu-side reset of
+the FIFO, which includes core_rst_n brought into the npu domain, and npu_rx
+searches for a header until that reset ends. A port therefore never takes a
+word into a FIFO that the other domain holds in reset.
 
 3.3 Modes
 ---------
@@ -148,9 +163,9 @@ pixels a tile in two 16x16 planes, runs beside the luma at one pixel a cycle
 and fits inside the plain-tile time. The throughput with 40% ROI tiles is
 derived in the next table.
 
-============================  ==============  ==========================================
+============================  ==============  ================================================
 Quantity                      Value           Derivation
-============================  ==============  ==========================================
+============================  ==============  ================================================
 ROI tiles a band              12 of 30        40% of 30
 Lane cycles a band            21,504          12 x 1,024 + 18 x 512
 Band time with two lanes      10,752 cycles   21,504 / 2, lanes balanced
@@ -161,7 +176,8 @@ Margin                        26 cycles       10,778 - 10,752, a band
 Throughput, one lane          1.43 px/cycle   30,720 / 21,504
 SoC need, eight 4K30 streams  1.42 px/cycle   8 x 3840 x 2160 x 30 / 1.4 GHz
 ISP beats a band              1,440           (16 + 8) rows x 60 beats
-============================  ==============  ==========================================
+Measured, two lanes           2.857 px/cycle  184,320 / 64,512, six bands (run bench_workload)
+============================  ==============  ================================================
 
 A margin of 26 cycles a band means that tiles and bands must follow each other
 without a bubble. A lane therefore takes its next tile into a register while it
@@ -169,20 +185,41 @@ works on the current one, and a lane that finishes its share of a band early
 starts on the next band. One lane cannot meet the target of 2.85. Two lanes
 give 2.857 pixels a cycle, twice the 1.42 that the SoC needs.
 
-The ``+test=workload`` run feeds one stripe of 136 rows (8 full bands and a
-band of 8 rows) with exactly 12 ROI tiles in every band of 30, and holds
-``out_tready`` high. It counts output luma pixels over whole bands in the
-steady state, from the start of the third band to the end of the last full
-band, and prints ``FIGURE luma_px_per_cycle N``. The specification's limit for
-that figure is 2.85.
+The throughput figure is measured by the ``+test=workload`` run as follows,
+and every other document refers to this rule. The run feeds one stripe of 136
+rows (8 full bands and a band of 8 rows) and holds ``out_tready`` high. Every
+band of 30 tiles has its 12 ROI tiles in the same 12 columns, so the lanes'
+schedule repeats band after band. The testbench counts every luma pixel taken
+at the output port from the first beat of band 2 up to the first beat of band
+8, the band after the last full band, and divides the count by the core_clk
+cycles between those two beats. Both ends of the window thus fall at the same
+point of the repeating schedule. The run prints ``FIGURE luma_px_per_cycle
+N``, and the specification's limit for that figure is 2.85. It measured
+184,320 luma pixels in 64,512 cycles, 2.857 pixels a cycle, which is the
+figure derived above for two lanes (run bench_workload).
 
-The first synthesis counts cells for LANES of 1, 2 and 3. LANES is then set,
-within 1 to 3, to the value nearest 80,000 cells among those that meet the
-throughput, which rules out one lane. If that is far from 80,000, the planned
-size is corrected here, and no logic is added or removed to reach a number. The
-specification's ceiling is 160,000 cells, but the synthesis report fails above
-110,000, because the sign-off run fits the build machine only up to about that
-many in one level.
+The first synthesis counted cells for LANES of 1, 2 and 3 (run
+synthesis_size), as the next table shows. One lane cannot meet the throughput,
+and three lanes are far over the size limit, so LANES is 2. The specification's
+ceiling is 160,000 cells, but the synthesis report fails above 110,000, because
+the sign-off run fits the build machine only up to about that many in one
+level. Two lanes first gave 113,814 cells. Synthesis now turns every enable of
+64 bits or more into a clock gate, about 180 gates besides the two lane gates,
+which removes the hold multiplexers of those registers. Two lanes then give
+99,804 cells. No logic was added or removed to reach a number.
+
+=====  ==========================  =========  ====================================
+Lanes  Cells                       Registers  Result
+=====  ==========================  =========  ====================================
+1      76,332, before gating       18,538     under the size limit, too slow
+2      113,814, before gating      27,042     over the size limit
+2      99,804, with gating         27,042     under the size limit
+3      151,631, before gating      35,548     over the size limit
+=====  ==========================  =========  ====================================
+
+The registers number 27,042 at two lanes, against 11,800 estimated before the
+RTL was written. The record FIFOs, the beat queue and the window registers are
+among those with enables of 64 bits or more, and clock gates now hold them.
 
 5. Line buffers
 ===============
@@ -199,9 +236,15 @@ A band needs 20 luma rows, its own 16 and two above and below, and two bands in
 flight need 36. isp_rx therefore writes the next band while the lanes read the
 current one. isp_rx may write luma row r when r <= max(16*bands_done - 2, 0) +
 39 and chroma row j when j <= max(8*bands_done - 2, 0) + 19. Here bands_done
-counts the leading bands whose tiles have all retired. Band b is ready for the
-lanes when min(16b+18, ROWS) luma rows and min(8b+10, ROWS/2) chroma rows are
-written and band b-2 has retired.
+counts the leading bands whose tiles have all retired.
+
+Band b needs min(16b+18, ROWS) luma rows and min(8b+10, ROWS/2) chroma rows.
+The scheduler decides readiness from the chroma rows alone. Chroma row j is
+written after luma rows 2j and 2j+1, in order, so the luma rows are always in
+when the chroma rows are. Band b must also wait for band b-2 to finish, and
+dispatch in raster order enforces this. Tile (b-1, c) goes out only after tiles
+(b-2, c-1), (b-2, c) and (b-2, c+1) have retired, so every tile of band b-2 has
+retired by the time tile (b, 0) is reached.
 
 Writes and reads share the single port of each macro. Reads come first, and
 writes wait in a four-entry queue until their macro is free. Lane l may request
@@ -219,37 +262,59 @@ A lane holds one current tile and takes the next one into a register, and tiles
 follow each other with no idle cycle. It works on a tile in 8 steps (4 in an
 8-row band). Step s makes luma output rows 4s to 4s+3 from input rows 16b+2s
 and 16b+2s+1, and chroma output rows 2s and 2s+1 of Cb and Cr from chroma row
-8b+s. The window buffers hold 5 rows of 32 luma pixels and 5 rows of 16 CbCr
-pairs, double-buffered to fetch the next row's window while the current one is
-used.
+8b+s.
 
-The stages are listed in the next table. The latency from line-buffer read to
-the lane output register is 13 cycles, one less than the 14 that the
-scheduler's band timing allows.
+The window buffers are single. They hold 5 rows of 20 luma pixels and 5 rows of
+12 CbCr pairs, which is the tile's 16 pixels (8 pairs) of each row and two more
+on either side. Each row is fetched as four words, and the buffers are
+prefetched word by word. The sequencer releases each word at a fixed point of
+the current row or step. The word of the next row or step is requested three
+cycles after the release and lands three cycles after its request, which is
+timed to fall after the old word's last read.
 
-=======  =======================================================================
-Cycle    Stage
-=======  =======================================================================
-1        line-buffer address into the macros
-2        macro read data registered beside the macro field
-3        window column registered in the lane
-4        5x5 window and output phase selected
-5 to 6   gradient and bucket, coefficient address {class, bucket, phase}
-7 to 8   coefficient macro read, 256-bit word registered
-9 to 11  25 products of unsigned 8-bit pixels by signed 10-bit taps, one tree
-12       final carry-propagate add
-13       round, shift and clip into the lane output register
-=======  =======================================================================
+The compute pipeline from the window buffers to the lane output register has
+12 stages of one cycle, as the next table shows.
 
-The polyphase path runs beside the filter with the same latency. It gives two
-luma pixels a cycle on plain tiles and one chroma pixel a cycle on every tile.
-The multiplier form (Baugh-Wooley, Booth, or a mixed-sign array of the
-reference documents) is chosen from the first placed timing. Each lane sends
-one record for each output row into a FIFO of 8 to 12 records, and a step
-starts only when the FIFO has room for its 8 records, counting those in flight.
+========  =====================================================================
+Stage     Work
+========  =====================================================================
+1         window column selected from the buffers
+2 to 4    gradient of the pixel from its streamed columns
+5         bucket and coefficient address {class, bucket, phase} to the macros
+6         coefficient macro read
+7         256-bit coefficient word registered, 5x5 window loaded
+8         25 products as AND rows of pixel bits by taps, reduced per pixel bit
+9         rows aligned by weight with bias and rounding bit, reduced to six
+10        reduced to two rows
+11        carry-propagate add
+12        shift and clip into the record FIFO
+========  =====================================================================
+
+The requirements allow 14 cycles from line-buffer read to lane output register
+for the scheduler's band timing. Because the windows are prefetched, no
+scheduler rule depends on that latency. In steady state the prefetch meets the
+14 cycles, because the words of a row are requested while the row before it is
+still being read. The first tile after idle starts 14 cycles after its
+dispatch, as the lane unit bench measures. A row fetched on demand does not
+meet it, and its first pixel reaches the lane output register 15 to 16 cycles
+after the request.
+
+The 25-tap filter multiplies unsigned 8-bit pixels by signed 10-bit taps in a
+Baugh-Wooley AND array. Each product row is a pixel bit ANDed with the tap, its
+sign bit inverted, and one constant row takes back the offsets. The polyphase
+paths use radix-4 Booth digits of their 8-bit taps. They run beside the filter,
+write into the same FIFOs at stage 12, and give two luma pixels a cycle on
+plain tiles and one chroma pixel a cycle on every tile.
+
+Each lane has two record FIFOs, one of 6 luma entries of 256 bits and one of 6
+chroma entries of 128 bits. A step starts only when each FIFO has room for the
+4 records that the step makes, counting those in flight. Chroma records come in
+the order Cb row 2s, Cr row 2s, Cb row 2s+1, Cr row 2s+1. The record port
+alternates between the two FIFOs when both hold a record.
+
 Each lane's datapath registers sit behind their own clock gate, enabled while
-the lane holds a tile or its pipeline or FIFO is not empty. Its control
-registers and coefficient macros stay on core_clk.
+the sequencer, the pipeline, a window fetch or the coefficient store is busy.
+Its control registers and coefficient macros stay on core_clk.
 
 7. Seams and corners
 ====================
@@ -293,11 +358,20 @@ the horizontal blend then takes them. Without the corner slots a corner had no
 defined result, and its data was overwritten when the lower tile reused the
 horizontal slot.
 
-Pixels that lie in no seam zone leave at once as beats, at most two beats for a
-32-pixel luma row. Edges on the stripe border leave unblended once their tile
-is done. After all 30*TR tiles of a stripe have retired and every pending beat
-has gone, the seam blender sends the end-of-stripe beat. An assertion checks
-that no slot group is written while it holds valid data.
+Records enter the seam blender from the lanes in round robin, through a
+two-entry queue so that every lane's ready comes from a register. Pixels that
+lie in no seam zone leave at once as beats, at most two beats for a 32-pixel
+luma row. Blended seam and corner pixels leave as small beats of 4 luma or 2
+chroma pixels of one row, about 160 beats for a full tile. Every beat passes
+through an 8-entry beat queue with credits at the end of the blend pipeline.
+The pipeline takes seven cycles from issue to queue, and an entry freed by a
+pop is lent to the issue stage in the same cycle, so eight entries keep one
+beat a cycle flowing. A tile retires 8 cycles after its last operation, once
+every write of the tile has reached the strips. Edges on the stripe border
+leave unblended once their tile is done. After all 30*TR tiles of a stripe have
+retired and every pending beat has gone, the seam blender sends the
+end-of-stripe beat. An assertion checks that no slot group is written while it
+holds valid data.
 
 A frame of 1080 rows has 67 full bands and a last band of 8 rows, whose tiles
 are 16x8 and take 256 or 512 cycles. Padding that band to full tiles would cost
@@ -310,16 +384,20 @@ tile_map keeps two map slots in four 256x64 macros (1,024 words). Slot 0 takes
 words 0 to 509 and slot 1 words 512 to 1,021. Map word n goes into bits 32*(n
 mod 2)+31 to 32*(n mod 2) of 64-bit word n/2 of its slot. The 1,020 words of a
 full map fill 510 macro words. Address a lies in macro a/256 at a mod 256.
-Entry reads for the scheduler take priority over map writes. The map rules and
-their counters are given in *Psephite-SRU Interface*, section 5.3. Every map
-carries its stream and a 4-bit frame number, matched with ``isp_tuser``. A late
-map is therefore dropped rather than applied to the next frame of its stream.
+Entry reads for the scheduler take priority over map writes, and an entry
+returns 6 cycles after its request. The map rules and their counters are given
+in *Psephite-SRU Interface*, section 5.3. Every map carries its stream and a
+4-bit frame number, matched with ``isp_tuser``. A late map is therefore dropped
+rather than applied to the next frame of its stream.
 
 Each lane's coefficient store holds 256 words of 256 bits in two 256x128
 macros, half 0 holding bits 127:0. A commit writes the staged word into every
 lane in one core_clk cycle, and csr accepts it only while RUN is 0 and the
-engine is idle, which keeps the words of a stripe unchanged inside it. The
-polyphase taps are registers that the scheduler takes at each stripe start.
+engine is idle, which keeps the words of a stripe unchanged inside it. A
+commit or read-back caught by a core reset is answered OKAY if it completed
+and SLVERR otherwise, and a commit writes either every lane or none (section
+3.1). A cfg reset abandons it without a response. The polyphase taps are
+registers that the scheduler takes at each stripe start.
 
 9. Floorplan
 ============
@@ -329,29 +407,34 @@ polyphase taps are registers that the scheduler takes at each stripe start.
 
 The outline is a rectangle of 1.6:1 with the long side east-west, at 60%
 starting utilization, and it is fixed at RTL freeze. Its core area is the
-synthesized cell area, scan included, plus the macro area, divided by 0.60. The
-sizes are given in the next table. The cell area is known only after the first
-synthesis. It and every figure derived from it are estimates, which the
-measured values replace.
+synthesized cell area with 0.0729 um2 added for the scan swap of each
+register, plus the macro area, divided by 0.60. The core height is rounded to
+a pair of 0.54 um rows and the width to the 0.054 um site. The floorplan
+computes the outline from each netlist, and the next table gives the sizes of
+run placement_gated with the netlist of run synthesis_size.
 
 =================================  ============================  ======================================
 Item                               Value                         Derivation
 =================================  ============================  ======================================
-Cells, planned                     80,000                        LANES = 2
+Cells, synthesized                 99,804                        LANES = 2, run synthesis_size
 Cells, synthesis report limit      110,000                       fails above it
 Cells, locked ceiling              160,000                       the specification's
+Registers                          27,042                        run synthesis_size
 SRAM macros                        26                            10 + 5 + 4 + 3 + 2 x LANES
 Macro area                         21,067 um2                    22 x 702.24 + 4 x 1,404.48
-Cell area                          10,000 um2 (estimate)         80,000 cells at 0.125 um2
-Core area                          51,778 um2 (estimate)         (10,000 + 21,067) / 0.60
-Core height                        180 um (estimate)             sqrt(51,778 / 1.6)
-Core width                         288 um (estimate)             1.6 x 180
-Utilization                        60%                           cells and macros over core
+Core                               322.0 x 201.4 um              run placement_gated
+Core area                          64,851 um2                    322.0 x 201.4
+Aspect ratio                       1.60                          322.0 / 201.4
+Die                                324.2 x 203.6 um              core and a 1.08 um margin
+Utilization at floorplan           60.0%                         run placement_gated
+Cells, placed                      107,725                       run placement_gated
+Cell area, placed                  18,538.9 um2                  run placement_gated, without macros
 =================================  ============================  ======================================
 
 The macros are listed in the next table, with the sizes of the kit's abstracts.
 Their pins lie on M4 along one long edge (west in R0), their supply stripes run
-east-west on M4, and they block M1 to M4.
+east-west on M4, and they block M1 to M4. On the site grid a macro column is
+16.74 um wide.
 
 ===================  ===========  =====  ==============  ==========
 Group                Macro        Count  Size (um)       Area (um2)
@@ -372,66 +455,69 @@ degrees (R90, R270 and their mirrors) is not allowed in a FinFET process,
 because the fins of every device must run in one direction. Every macro
 therefore stands upright, with its long side north-south. The macros are placed
 by script from each unit's query, with a halo of 2 um and soft blockages over
-the channel mouths, as the next table gives.
+the channel mouths, as the next table gives. Every channel is 12 um wide.
 
 +--------------------+------------------------------------------------+------------------------+
 | Group              | Place                                          | Orientation            |
 +====================+================================================+========================+
-| Line buffers (15)  | A spine through the middle of the die, in 8    | West column of a pair  |
-|                    | columns of two macros, 88 um tall. Columns     | R0 or MX (pins west),  |
-|                    | stand in back-to-back pairs, and their pins    | east column MY or R180 |
-|                    | face logic channels of at least 12 um that     | (pins east)            |
-|                    | hold the read registers.                       |                        |
+| Line buffers and   | A spine of 9 columns of two macros, 88 um      | Even columns R0 above  |
+| seam strips (18)   | tall, centred in the core height and starting  | and MX below (pins     |
+|                    | east of the west channel. Columns 0 to 4 hold  | west), odd columns MY  |
+|                    | the luma ring, 5 to 7 the chroma ring, and 7   | above and R180 below   |
+|                    | and 8 the seam strips. The columns stand in    | (pins east)            |
+|                    | back-to-back pairs, and their pins face the    |                        |
+|                    | channels between the pairs, which hold the     |                        |
+|                    | read registers.                                |                        |
 +--------------------+------------------------------------------------+------------------------+
-| Coefficient stores | The east end of the spine, in two columns of   | West column MY or R180 |
-| (4)                | two macros stacked two high, 168 um. Lane 0's  | (pins east), east      |
-|                    | macros form the north half and lane 1's the    | column R0 or MX (pins  |
-|                    | south half. The columns face a 12 um channel   | west)                  |
-|                    | that holds the coefficient word registers.     |                        |
+| Coefficient stores | The east end, in two upright columns of two    | R0 for lane 0, MX for  |
+| (4)                | macros, 172 um tall and centred in the core    | lane 1 (pins west)     |
+|                    | height. Half 0 of the word is the west column, |                        |
+|                    | and lane 0 stands above lane 1. A channel lies |                        |
+|                    | between the columns, and a strip as wide east  |                        |
+|                    | of them holds the port register bank.          |                        |
 +--------------------+------------------------------------------------+------------------------+
-| Seam strips (3)    | The east zone, one column of three, 130 um     | MY or R180 (pins east, |
-|                    | with halos.                                    | toward the seam        |
-|                    |                                                | blender and packer)    |
-+--------------------+------------------------------------------------+------------------------+
-| Tile map (4)       | The south-west of the south strip, in one row  | R0 or MX facing MY or  |
-|                    | beside npu_rx and the map FIFO.                | R180 across a common   |
-|                    |                                                | channel                |
+| Tile map (4)       | One row along the south edge under the west    | R0, MY, R0, MY (two    |
+|                    | end of the spine, beside the NPU pins, with a  | back-to-back pairs)    |
+|                    | channel between its two pairs.                 |                        |
 +--------------------+------------------------------------------------+------------------------+
 
 The coefficient macros stood turned at the outer die edges in the first plan.
-They now stand upright at the east end. Each lane's filter array lies at the
-east end of its strip, and the 256-bit coefficient word crosses only the west
-coefficient column, on M6. The zones below were recomputed for this change and
-are recomputed again before the outline freeze.
+They now stand upright at the east end, and both columns face west toward the
+filter arrays. The word of half 1 crosses the half 0 column on M6. The zones
+were recomputed for this change at the first placement, and they are given
+below for the outline of run placement_gated.
 
 9.3 Zones
 ---------
 
-The zones are given in the next table for the 288 by 180 um core of the
-estimate, with x from the west edge and y from the south edge.
+The zones are given in the next table for the 322.0 by 201.4 um core, with x
+from the west edge and y from the south edge of the die. The core starts 1.1
+um inside the die. No unit is fenced to its zone.
 
 +--------------------+------------------------+------------------------------------------------+
-| Zone               | Extent (estimate)      | Contents                                       |
+| Zone               | Extent (um)            | Contents                                       |
 +====================+========================+================================================+
-| West margin        | x 0 to 10, y 46 to 134 | wiring from the west pins to the strips and    |
-|                    |                        | the ring write bus                             |
+| West channel       | x 1.1 to 13.1,         | wiring from the ISP and NPU pins, the ring     |
+|                    | y 57.8 to 145.8        | write bus, the read registers of column 0      |
 +--------------------+------------------------+------------------------------------------------+
-| Spine              | x 10 to 204, y 46 to   | 15 line-buffer macros in 8 columns, 5 channels |
-|                    | 134                    | with the read registers                        |
+| Spine              | x 13.1 to 212.0,       | 18 macros in 9 columns, 4 channels with the    |
+|                    | y 57.8 to 145.8        | read registers and the seam-strip ports        |
 +--------------------+------------------------+------------------------------------------------+
-| North strip        | x 0 to 204, y 134 to   | isp_rx at the west pins, lane 0, csr under the |
-|                    | 180                    | north pins, csr_core toward the coefficient    |
-|                    |                        | block                                          |
+| North strip        | x 1.1 to 212.0,        | isp_rx at the west pins, lane 0, csr under the |
+|                    | y 145.8 to 202.5       | north pins                                     |
 +--------------------+------------------------+------------------------------------------------+
-| South strip        | x 0 to 204, y 0 to 46  | npu_rx and the map FIFO beside the NPU pins,   |
-|                    |                        | tile_map with its 4 macros at the south-west,  |
-|                    |                        | lane 1, scan pins                              |
+| South strip        | x 1.1 to 212.0,        | npu_rx and the map FIFO beside the NPU pins,   |
+|                    | y 1.1 to 57.8          | tile_map with its macros at x 13.1 to 92.1 and |
+|                    |                        | y 1.1 to 43.1, lane 1, scan pins               |
 +--------------------+------------------------+------------------------------------------------+
-| Coefficient block  | x 206 to 251, y 4 to   | 4 coefficient macros and their word registers  |
-|                    | 176                    |                                                |
+| Filter arrays      | x 212.0 to 265.5,      | the filter arrays of both lanes                |
+|                    | y 1.1 to 202.5         |                                                |
 +--------------------+------------------------+------------------------------------------------+
-| East zone          | x 255 to 288           | 3 seam-strip macros, seam_blender, packer with |
-|                    |                        | its port register bank at the east pins        |
+| Coefficient        | x 265.5 to 311.0,      | 4 coefficient macros, lane 0 at y 103.8 to     |
+| columns            | y 15.8 to 187.8        | 187.8, the read channel at x 282.3 to 294.3    |
++--------------------+------------------------+------------------------------------------------+
+| Output strip       | x 311.0 to 323.1,      | packer with its port register bank at the east |
+|                    | y 1.1 to 202.5         | pins                                           |
 +--------------------+------------------------+------------------------------------------------+
 
 9.4 Heights and widths
@@ -442,51 +528,54 @@ The heights through the spine add up as the next table shows.
 =============  =================  ==============================================
 Item           Height             Derivation
 =============  =================  ==============================================
-South strip    46 um              tile-map macros, 42 um and two 2 um halos
-Spine          88 um              two 42 um macros and two 2 um halos
-North strip    46 um (estimate)   core height less the items above
-Total          180 um (estimate)  core height
+South strip    56.7 um            (201.4 - 88.0) / 2, the spine being centred
+Spine          88.0 um            two 42 um macros and a 4 um gap of two halos
+North strip    56.7 um            as the south strip
+Total          201.4 um           core height, run placement_gated
 =============  =================  ==============================================
 
-At the east end the coefficient block sets the height, as the next table shows.
+The tile-map macros stand 42 um tall on the south edge of the core. With their
+halo and the spine's, 10.7 um of rows remain between them and the spine.
+
+At the east end the coefficient columns set the height, as the next table
+shows.
 
 =============================  =================  ================================
 Item                           Height             Derivation
 =============================  =================  ================================
-Halos                          4 um               2 um above and below
-Lane 1 coefficient macros      84 um              one 256x128 macro a column
-Lane 0 coefficient macros      84 um              one 256x128 macro a column
-Total                          172 um             at most the core height
-Free at 180 um                 8 um (estimate)    180 - 172
+Lane 0 coefficient macros      84.0 um            one 256x128 macro a column
+Gap                            4.0 um             two 2 um halos
+Lane 1 coefficient macros      84.0 um            one 256x128 macro a column
+Total                          172.0 um           at most the core height less 4
+Free at 201.4 um               29.4 um            14.7 um above and below
 =============================  =================  ================================
 
 The widths through the spine add up as the next table shows.
 
-=====================================  ===================  ==========================
+=====================================  ===================  ===============================
 Item                                   Width                Derivation
-=====================================  ===================  ==========================
-West margin                            10.0 um
-Spine                                  193.8 um             8 x 16.72 + 5 x 12
-Halo                                   2.0 um
-Coefficient block                      45.4 um              2 x 16.72 + 12
-Halos                                  4.0 um               2 + 2
-Seam-strip column                      16.7 um
-Halo                                   2.0 um
-Seam blender and port register bank    14.1 um (estimate)   rest of the core width
-Total                                  288.0 um (estimate)
-=====================================  ===================  ==========================
+=====================================  ===================  ===============================
+West channel                           12.04 um             12 um rounded up to 223 sites
+Spine                                  198.83 um            9 x 16.74 + 4 x 12.042
+Filter arrays                          53.57 um             rest of the core width
+Coefficient column, half 0             16.74 um             one macro column
+Read channel                           12.04 um             as the west channel
+Coefficient column, half 1             16.74 um             one macro column
+Output strip                           12.04 um             as the west channel
+Total                                  322.00 um            core width, run placement_gated
+=====================================  ===================  ===============================
 
-The fixed items take 273.9 um of the width and 172 um of the height. With at
-least 12 um for the port register bank, the macros alone need a core of about
-286 by 179 um. If the synthesized area gives a smaller outline, the outline is
-held at that size and the utilization falls below 60%.
+The macros and channels take 268.43 um of the width and 172 um of the height,
+and the filter arrays get the rest of the width. The floorplan stops with an
+error when the coefficient columns would reach the spine or would not fit the
+core height.
 
 10. Pins
 ========
 
 The pins are placed by edge as the next table shows. Signal pins on the west
-and east edges lie on M4 and M6, and those on the north and south edges on M5.
-M7 carries only the power pins (section 12).
+and east edges lie on M4, and those on the north and south edges on M5. M7
+carries only the power pins (section 12).
 
 =====  ====================================================================  ====
 Edge   Ports                                                                 Pins
@@ -498,9 +587,10 @@ south  scan_en, scan_in, scan_out                                            33
 total                                                                        436
 =====  ====================================================================  ====
 
-core_clk enters in the part of the north edge nearest the centre, with cfg_clk
-beside it. ``out_tready`` sits in the middle of the output pins, opposite the
-port register bank that it loads.
+core_clk enters at the middle of the north edge, with cfg_clk beside it at
+51.5% of the edge. The output stream's pins spread from 5% to 95% of the east
+edge, in front of the port register bank. The pin placer sets the place of
+each pin within its span, so the place of ``out_tready`` is not fixed.
 
 11. Layers and tracks
 =====================
@@ -520,50 +610,50 @@ above M7, and the GDS holds nothing on V7, M8, V8 or M9.
 -----------
 
 The routing layers alternate in direction. The track capacity of each layer
-over the core of the estimate is given in the next table. A strap share is the
-fraction of tracks that the power grid takes, at the ceiling of 20% for M5 to
-M7, and the global-route derating is the capacity that the router keeps free on
-each layer.
+over the 322.0 by 201.4 um core of run placement_gated is given in the next
+table. A strap share is the fraction of tracks that the power grid may take,
+at the ceiling of 20% for M5 to M7, and the global-route derating is the
+capacity that the router keeps free on each layer.
 
 =====  ==========  =====  ==========  ======  ======  ========  =============
 Layer  Direction   Pitch  Span        Tracks  Straps  Derating  Usable
 =====  ==========  =====  ==========  ======  ======  ========  =============
-M1     vertical    36 nm  288 um      8,000   rails   n/a       0
-M2     horizontal  36 nm  180 um      5,000   13%     45%       2,383
-M3     vertical    36 nm  288 um      8,000   0%      30%       5,600
-M4     horizontal  48 nm  180 um      3,750   0%      25%       2,812
-M5     vertical    48 nm  288 um      6,000   20%     20%       3,840
-M6     horizontal  64 nm  180 um      2,812   20%     20%       1,799
-M7     vertical    64 nm  288 um      4,500   20%     15%       3,060
+M1     vertical    36 nm  322.0 um    8,944   rails   n/a       0
+M2     horizontal  36 nm  201.4 um    5,594   13%     45%       2,666
+M3     vertical    36 nm  322.0 um    8,944   0%      30%       6,260
+M4     horizontal  48 nm  201.4 um    4,195   0%      25%       3,146
+M5     vertical    48 nm  322.0 um    6,708   20%     20%       4,293
+M6     horizontal  64 nm  201.4 um    3,146   20%     20%       2,013
+M7     vertical    64 nm  322.0 um    5,031   20%     15%       3,421
 =====  ==========  =====  ==========  ======  ======  ========  =============
 
-The spans, tracks and usable tracks are estimates that follow the core size.
-The M2 share is one follow-pin rail in every 0.27 um row, which is one track in
-7.5. The macros block M1 to M4, so a bus leaves a macro column north or south
-on M5 and M7 and crosses a macro east-west only on M6. The main buses are
-checked against the tracks that they may use in the next table.
+The tracks are the span divided by the pitch. The M2 share is one follow-pin
+rail in every 0.27 um row, which is one track in 7.5. The straps as built take
+far less than the ceiling (section 12). The macros block M1 to M4, so a bus
+leaves a macro column north or south on M5 and M7 and crosses a macro
+east-west only on M6. The main buses are checked against the tracks that they
+may use in the next table.
 
 +--------------------------------+--------+------------------------+------------+--------+
 | Bus                            | Bits   | Layers and span        | Usable     | Share  |
-|                                |        |                        | (estimate) |        |
 +================================+========+========================+============+========+
-| Window reads and requests,     | 1,077  | M5 and M7 over the     | 4,641      | 23%    |
-| spine channels to one lane     |        | spine width of 193.8   |            |        |
+| Window reads and requests,     | 1,077  | M5 and M7 over the     | 4,762      | 23%    |
+| spine channels to one lane     |        | spine width of 198.8   |            |        |
 |                                |        | um                     |            |        |
 +--------------------------------+--------+------------------------+------------+--------+
-| Lane record east, coefficient  | 543    | M6 over 84 um          | 839        | 65%    |
-| word west, coefficient         |        |                        |            |        |
-| address, over one half of the  |        |                        |            |        |
-| coefficient block              |        |                        |            |        |
-+--------------------------------+--------+------------------------+------------+--------+
-| Coefficient write data,        | 523    | M5 and M7 over 45.4 um | 1,087      | 48%    |
-| address and read-back, into    |        |                        |            |        |
-| the coefficient block          |        |                        |            |        |
+| Pins of one lane's half 1      | 446    | M6 over 84 um          | 839        | 53%    |
+| coefficient macro (266), and   |        |                        |            |        |
+| at worst every beat to the     |        |                        |            |        |
+| port register bank (180),      |        |                        |            |        |
+| across the half 0 column       |        |                        |            |        |
 +--------------------------------+--------+------------------------+------------+--------+
 
 A window read carries 640 luma and 320 chroma bits from the macros and 117 bits
-of request back to the macros. A lane record is 278 bits. Global routing at the
-first placement checks these figures.
+of request back to the macros. A 256x128 macro has 128 bits of write data, 128
+of read data, 8 of address and 2 controls. A beat is 178 bits with its valid
+and ready beside it. Global routing at placement left 11 gcell edges over the
+adjusted capacity, at most 3 horizontal tracks over and none vertical (run
+placement_gated).
 
 12. Power grid
 ==============
@@ -575,6 +665,18 @@ height and are the block's power pins, where the chip grid connects, because
 the chip grid also ends on M7. The macros' M4 supply stripes run east-west in
 every allowed orientation and connect to the M5 straps above them. One macro
 grid serves every macro.
+
+The straps are set in the next table. The gap lies between a VDD and a VSS
+strap, and the pitch runs from one VDD strap to the next. As built the straps
+take 6.2% of the M5 tracks, 6.6% of M6 and 5.6% of M7 (run first_placement).
+
+=====  ==========  ==========  ==========  ===========
+Layer  Width (um)  Gap (um)    Pitch (um)  Offset (um)
+=====  ==========  ==========  ==========  ===========
+M5     0.120       0.072       5.40        1.00
+M6     0.288       0.096       10.80       2.00
+M7     0.544       0.160       21.60       4.00
+=====  ==========  ==========  ==========  ===========
 
 Static IR drop must stay within 3% per rail, the specification's limit. It is
 computed with the activity of the ``+test=workload`` run and with 1.5 mW per
@@ -600,31 +702,38 @@ SRAM clock pins hang on the register tree. cfg_clk enters beside core_clk and
 is delayed to core_clk's insertion delay at the registers that cross. npu_clk
 enters on the west edge with its interface and serves npu_rx and the write side
 of the map FIFO. Each lane's datapath has its own clock gate (section 6).
+Synthesis turns every register enable of 64 bits or more into a clock gate,
+which adds about 180 gates to the clock trees besides the two lane gates.
 
 14. Cells, Vt and scan
 ======================
 
 Cells come from the LVT and SLVT libraries. SLVT cells are at most 32% of all
-cells, the specification's limit, and LVT is unrestricted. Figures that depend
-on SRAM timing are estimates, because the SRAM models are typical only.
+cells, the specification's limit, and LVT is unrestricted. SLVT takes 6,779 of
+the 99,804 synthesized cells (run synthesis_size) and 8,699 of the 107,725
+placed cells, 8.1% (run placement_gated). Figures that depend on SRAM timing
+are estimates, because the SRAM models are typical only.
 
 Scan flip-flops replace every functional flip-flop after the floorplan, and the
-chains are stitched by location after a first global placement. The 16 chains
-are divided by flip-flop count to give every chain about the same length within
-its domain, as the next table shows. No chain mixes domains or ends on the
-first stage of a synchronizer. ``scan_en`` gets a buffer tree and also drives
-the test enable of every clock gate.
+chains are stitched by location after a first global placement. The core_clk
+domain holds nearly every register, so it takes every chain but one for each
+of the two small domains. The chains are divided by flip-flop count to give
+every chain about the same length within its domain, as the next table shows
+(run placement_gated). No chain mixes domains or ends on the first stage of a
+synchronizer. ``scan_en`` gets a buffer tree and also drives the test enable
+of the two lane clock gates.
 
-========  ===========  ==================================
-Domain    Chains       Scan ports
-========  ===========  ==================================
-core_clk  13           scan_in[12:0], scan_out[12:0]
-cfg_clk   2            scan_in[14:13], scan_out[14:13]
-npu_clk   1            scan_in[15], scan_out[15]
-========  ===========  ==================================
+========  ===========  ==================================  ===================
+Domain    Chains       Scan ports                          Length
+========  ===========  ==================================  ===================
+core_clk  14           scan_in[13:0], scan_out[13:0]       1,851 to 1,852
+cfg_clk   1            scan_in[14], scan_out[14]           517
+npu_clk   1            scan_in[15], scan_out[15]           608
+========  ===========  ==================================  ===================
 
-The chain lengths follow from the flip-flop counts of the first synthesis and
-are filled in then.
+No run recorded so far shows how the test enables of the clock gates that
+synthesis infers are connected. The scan shift simulation through every chain
+is the check for them.
 
 15. Verification
 ================
@@ -632,7 +741,7 @@ are filled in then.
 A bit-exact reference model in Python produces the expected output for each
 case in ``tests/cases``. The self-checking testbench is written from
 *Psephite-SRU Interface* by someone other than the RTL author, and its runs are
-listed in the next table. Together they take under 40 seconds.
+listed in the next table.
 
 +----------------------+------------------------------------------------------------------+
 | Run                  | Covers                                                           |
@@ -659,20 +768,38 @@ listed in the next table. Together they take under 40 seconds.
 +----------------------+------------------------------------------------------------------+
 | +test=reset_npu      | npu_rst_n alone in the same way, including in mid-map            |
 +----------------------+------------------------------------------------------------------+
-| +test=reset_all      | all resets together at 16 ns from a random start state           |
+| +test=reset_all      | all resets together at 16 ns from a random point of traffic      |
 +----------------------+------------------------------------------------------------------+
 | +test=coef           | coefficient load, read-back and use, and a commit during traffic |
 |                      | that gets SLVERR                                                 |
 +----------------------+------------------------------------------------------------------+
-| +test=workload       | sustained traffic with 40% ROI tiles, the throughput figure and  |
-|                      | the activity for power                                           |
+| +test=workload       | sustained traffic with the same 12 ROI columns in every band,    |
+|                      | the throughput figure (section 4) and the activity for power     |
 +----------------------+------------------------------------------------------------------+
 | +test=axi            | register map, access rules, AW and W order, a read with a write, |
 |                      | every SLVERR case                                                |
 +----------------------+------------------------------------------------------------------+
 
-The reset runs place the reset in each cycle of a transfer between clocks. A
-scan shift simulation runs through every chain, and a short four-state
-simulation checks that no control output is unknown after reset. The crossings
-check, the placement check and global routing cover the rest of the plan, as
-*Psephite-SRU Design Review* lists.
+The reset runs place the reset in each cycle of a transfer between clocks. The
+assertions in the RTL are meaningful only after the first reset, because from a
+random start state some of them fire before reset has acted.
+
+Each unit with its own hazards also has a unit bench in ``tests/unit``, as the
+next table lists.
+
+================  ============================================================
+Bench             Unit
+================  ============================================================
+csr_tb            csr and csr_core, the coefficient handshake across resets
+input_tb          isp_rx and the line-buffer rings
+map_tb            npu_rx, map_fifo and tile_map
+scheduler_tb      tile_scheduler
+lane_tb           one lane against the reference model
+seam_tb           seam_blender and the packer
+packer_tb         the packer and its skid buffer
+================  ============================================================
+
+A scan shift simulation runs through every chain, and a short four-state
+simulation checks that no control output is unknown after reset. The floorplan
+check (``scripts/check_floorplan.py``), the crossings check and global routing
+cover the rest of the plan, as *Psephite-SRU Design Review* lists.

@@ -1,0 +1,28 @@
+Runs of the sru block
+=====================
+
+1. Runs
+-------
+
+Each run that decided something has a record in this folder. The table gives
+the stage that each run reached and its figures. Slack is at the SS corner in
+ps, with ideal clocks before the clock tree. Overflow is the global route's, in
+gcell edges over the adjusted capacity. Area is the cell area without macros,
+as synthesized or as placed.
+
+=========================  ===========  ========  ========  ======  ==========  =====  ============
+Run                        Stage        WNS (ps)  TNS (ps)  Hold    Overflow    DRC    Area (um2)
+=========================  ===========  ========  ========  ======  ==========  =====  ============
+synthesis_size             synthesis    --        --        --      --          --     16,707
+first_placement            placement    +8.4      0.0       --      15          --     19,818
+placement_gated            placement    -3.7      -4.0      --      11          --     18,539
+clock_tree                 clock tree   -2.7      -7.7      -1.2    --          --     21,469
+first_routes               route        +3.9      0.0       -4.2    11          24     21,899
+first_routes               ECO          +0.2      0.0       +5.5    --          24     22,345
+=========================  ===========  ========  ========  ======  ==========  =====  ============
+
+The area of run synthesis_size is that of the two-lane netlist before clock
+gating. The gated netlist that run placement_gated uses has 99,804 cells, and
+its synthesized area is not recorded. Run bench_workload, the throughput
+measurement of the testbench, has a record but no row, because none of these
+figures applies to it.
