@@ -46,3 +46,15 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
 # sees. The shift mode times these ports.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to   [get_ports {scan_out[*]}]
+
+# -----------------------------------------------------------------------------
+# npu_clk and core_clk
+# -----------------------------------------------------------------------------
+# npu_clk is asynchronous to core_clk. Only the map FIFO's Gray pointers and the
+# words that they qualify cross, each behind a two-stage synchronizer, so the
+# crossing is bounded to one core_clk period to keep pointer skew below a cycle,
+# and hold is not checked between the unrelated edges.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks npu_clk] -to [get_clocks core_clk]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks npu_clk]
+set_false_path -hold -from [get_clocks npu_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks npu_clk]

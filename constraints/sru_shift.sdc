@@ -10,6 +10,9 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 create_clock -name npu_clk  -period 10000 [get_ports npu_clk]
 
+# The tester drives all three clocks from one 10 ns source in shift, so they
+# are timed together and the functional crossing bounds do not apply.
+
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
