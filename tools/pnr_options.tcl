@@ -6,4 +6,10 @@
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
 # bound covers the tree's own skew and its reserve for routing.
-set cts_options {-max_skew 25}
+#
+# Synthesis gates banks of up to 64 registers, the port register bank behind
+# out_tready among them. One gate for a bank sits a level above the bank's
+# leaves and takes its clock about 100 ps before the registers, which left the
+# out_tready path to the gate's enable 15 ps short. Copies of the gates beside
+# their leaves take the clock later (-15.5 ps became +0.6 ps at SS).
+set cts_options {-max_skew 25 -clone_clock_gates}

@@ -73,7 +73,9 @@ read_sdc -read_dir /opt/signoff constraints/sru_func.sdc
 # Enables of 64 bits or more become clock gates: the record and beat queues
 # and window registers then lose their hold multiplexers (about 14,000 cells
 # at two lanes), while the clock tree gets some 180 gates rather than 700.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 64
+# The output port bank stays on an enable multiplexer: it loads on the raw
+# out_tready, which arrives too late for a gate clocked ahead of its leaves.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 64 -except {u_packer.out_t*}
 
 synthesize -effort medium
 
