@@ -140,3 +140,6 @@ early: $(BUILD)/place/$(TOP).odb
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/place
+
+# Clock tree, routing, ECO, GDS and the final layout's checks
+include flow/backend.mk

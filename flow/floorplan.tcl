@@ -74,6 +74,11 @@ puts $report [format "%-24s %12.1f %%" "utilization" \
 proc place_memory {inst x y orient} {
   set x [expr {$::core_x0 + $::site_step * round(($x - $::core_x0) / $::site_step)}]
   set y [expr {0.048 * round($y / 0.048)}]
+
+  # A flip about the x axis moves the pins by half a pitch off the tracks
+  if {$orient in {MX R180}} {
+    set y [expr {$y + 0.024}]
+  }
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM
@@ -153,6 +158,8 @@ foreach inst $tiles orient {R0 MY R0 MY} {
   set x [expr {$x + $small_width}]
   if {$orient eq "MY"} {
     set x [expr {$x + $pin_channel}]
+  } else {
+    set x [expr {$x + $back_gap}]
   }
 }
 
@@ -240,8 +247,10 @@ foreach {pattern side start end} $pin_sides {
   }
   set layer [expr {$side in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
   if {$start == $end} {
+    # The same shape as the pins that the pin placer spreads, long across the edge
+    set pin_size [expr {$side in {north south} ? {0.024 0.084} : {0.084 0.024}}]
     place_pin -pin_name [lindex $ports 0] -layer $layer -location [edge_point $side $start] \
-      -pin_size {0.048 0.288} -force_to_die_boundary
+      -pin_size $pin_size -force_to_die_boundary
     continue
   }
   set length [expr {$side in {north south} ? $die_width : $die_height}]

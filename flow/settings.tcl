@@ -46,7 +46,7 @@ set scan_area_per_register 0.0729
 # Macro keep-outs: halo on every side, and the logic channel at pin edges
 set macro_halo      2.0
 set pin_channel     12.0
-set back_gap        0.0
+set back_gap        0.54
 
 # -----------------------------------------------------------------------------
 # Pins

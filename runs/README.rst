@@ -16,9 +16,9 @@ Run                        Stage        WNS (ps)  TNS (ps)  Hold    Overflow    
 synthesis_size             synthesis    --        --        --      --          --     16,707
 first_placement            placement    +8.4      0.0       --      15          --     19,818
 placement_gated            placement    -3.7      -4.0      --      11          --     18,539
-clock_tree                 clock tree   -2.7      -7.7      -1.2    --          --     21,469
-first_routes               route        +3.9      0.0       -4.2    11          24     21,899
-first_routes               ECO          +0.2      0.0       +5.5    --          24     22,345
+clock_tree                 clock tree   +5.3      0.0       +6.1    --          --     20,919
+first_routes               route        +12.5     0.0       +1.0    3           23     22,786
+first_routes               ECO          +12.4     0.0       +10.4   --          23     23,118
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The area of run synthesis_size is that of the two-lane netlist before clock

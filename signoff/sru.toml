@@ -10,7 +10,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/synth/sru_top.v"
-def   = "build/route/sru_top.def"
+def   = "build/eco/sru_top.def"
 gds   = "build/gds/sru_top.gds"
 
 # Seven-layer platform, derived from the kit at build time

@@ -1,0 +1,180 @@
+# =============================================================================
+# cts.tcl : clock trees, scan enable tree and repair
+# =============================================================================
+source flow/scenes.tcl
+source flow/vt.tcl
+load_scenes place 0
+
+set block      [ord::get_db_block]
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own that arrives well before
+# the registers, so their clock pins are taken off now and hung on the
+# register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend memory_clocks $pin [$pin getNet]
+  $pin disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+clock_tree_synthesis {*}$cts_options
+
+# -----------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# -----------------------------------------------------------------------------
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest register leaf, so that it is clocked at the leaves'
+# level. Leaves behind a lane's clock gate are left out, because the macros
+# run whenever core_clk runs.
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return 1 }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || !$registers} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {[clock_root $driver] ne "core_clk" || [gated $net]} continue
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list $x $y [$driver getInst]]
+}
+if {![llength $leaves]} {
+  error "cts: core_clk has no register leaf"
+}
+
+set hung [open $report_dir/memory_clocks.rpt w]
+puts $hung [format "%-62s %-28s %10s" memory "leaf beside" distance_um]
+set index 0
+foreach {pin old} $memory_clocks {
+  lassign [$pin getAvgXY] found px py
+  set nearest 1e12
+  foreach leaf $leaves {
+    lassign $leaf x y buffer
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $buffer
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$index]
+  set net [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts $hung [format "%-62s %-28s %10.1f" [[$pin getInst] getName] [$best getName] [dbu $nearest]]
+  incr index
+}
+close $hung
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# cfg_clk delayed to core_clk at the crossing registers
+# -----------------------------------------------------------------------------
+# cfg_clk and core_clk are timed as related clocks, so cfg_clk's small tree is
+# delayed at its root by a chain of buffers until it arrives with core_clk at
+# the registers that cross between the two.
+source flow/clock_report.tcl
+find_crossings
+
+proc crossing_gap {} {
+  set core [mean_of [dict values [clock_arrivals core_clk $::crossing_core func_slow]]]
+  set cfg  [mean_of [dict values [clock_arrivals cfg_clk  $::crossing_cfg  func_slow]]]
+  expr {$core - $cfg}
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set cfg_port   [$block findBTerm cfg_clk]
+lassign [$cfg_port getFirstPinLocation] found port_x port_y
+# The chain stops where one more buffer would leave a larger gap than it
+# closes, so the gap ends within half a buffer's delay.
+set gap [crossing_gap]
+set step 16.0
+set inserted 0
+while {$gap > $step / 2 && $inserted < 24} {
+  insert_buffer -net [[$cfg_port getNet] getName] -buffer_cell $delay_cell \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delayed \
+    -location [list [dbu $port_x] [expr {[dbu $port_y] - 4.0}]]
+  incr inserted
+  detailed_placement
+  estimate_parasitics -placement
+  set last $gap
+  set gap [crossing_gap]
+  set step [expr {max($last - $gap, 1.0)}]
+}
+puts "cts: $inserted delay buffers on cfg_clk, [format %.1f $gap] ps left to core_clk"
+
+# The port budgets' reference registers are chosen anew on the final trees.
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+limit_slvt_share $slvt_share_max
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+# Functional mode holds scan_en at 0, so only shift mode makes its net a load
+# that repair_design buffers into a tree of its own.
+add_shift_mode
+set_mode shift
+repair_design
+set_mode func
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+save_stage cts
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+foreach scene {func_slow func_fast} {
+  report_clock_latency -scene $scene > $report_dir/latency_$scene.rpt
+  report_clock_skew    -scene $scene > $report_dir/skew_$scene.rpt
+}
+report_stage $report_dir
