@@ -15,7 +15,7 @@ FLOW      := flow/common.tcl flow/settings.tcl
 PLATFORM  := $(BUILD)/platform/asap7_tech_7m.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all test model-test unit bench platform synth floorplan grid scan place check check-fails early \
+.PHONY: all test model-test unit bench check-flow platform synth floorplan grid scan place check check-fails early \
         counts clean-layout
 
 all: place check
@@ -23,7 +23,7 @@ all: place check
 # -----------------------------------------------------------------------------
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
-test: model-test unit bench place check check-fails early
+test: model-test unit bench place check check-fails early eco check-flow backend-check backend-check-fails
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -134,6 +134,11 @@ check-fails: $(BUILD)/place/$(TOP).odb
 	  --chains constraints/scan_chains.tcl --platform $(BUILD)/platform \
 	  --floorplan $(BUILD)/scan/$(TOP).def --placed $(BUILD)/place/$(TOP).def; \
 	  test $$? -eq 1
+	python3 scripts/check_flow.py --stage tests/cases/flow_check; test $$? -eq 1
+
+# Slack and router markers of the final stage, against the pending list
+check-flow: $(BUILD)/eco/$(TOP).odb
+	python3 scripts/check_flow.py --stage $(BUILD)/eco
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/sru.toml --early $(BUILD)/place/$(TOP).def
