@@ -4,8 +4,9 @@
 """Fails on negative slack or router markers that signoff/pending does not list.
 
 Reads the final stage's slack table and router report. A miss stands only
-when a row of the pending list covers its key: sru:slack:setup/MODE/CORNER,
-sru:slack:hold/MODE/CORNER or sru:routing:router_violations.
+when a row of the pending list covers its key, named as the sign-off command
+names the same item: sru:slack:setup/MODE/CORNER, sru:slack:hold/MODE/CORNER
+(corner SS or FF) or sru:routing:router_violations.
 """
 
 import argparse
@@ -65,7 +66,8 @@ def main():
     faults = 0
 
     for scene, (setup_wns, _, hold_wns, _) in read_slack(os.path.join(args.stage, "slack.rpt")).items():
-        mode, corner = scene.rsplit("_", 1)
+        mode, role = scene.rsplit("_", 1)
+        corner = {"slow": "SS", "fast": "FF"}[role]
         for kind, value in (("setup", setup_wns), ("hold", hold_wns)):
             key = f"sru:slack:{kind}/{mode}/{corner}"
             if value >= 0:
