@@ -77,9 +77,14 @@ read_sdc -read_dir /opt/signoff constraints/sru_func.sdc
 # out_tready, which arrives too late for a gate clocked ahead of its leaves.
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 64 -except {u_packer.out_t*}
 
-synthesize -effort medium
+# The inner stages and the clock-gate hints beside the netlist guide eqcheck
+# from the source to this netlist. They leave the netlist as it is.
+set hints_dir [file dirname $netlist]/hints
+file delete -force $hints_dir
+synthesize -effort medium -stages $hints_dir
 
 write_netlist -flat $netlist
+write_hints $hints_dir
 report_results                > $report_dir/results.txt
 report_cell_usage -flat       > $report_dir/cells.txt
 report_checks -path_count 20  > $report_dir/paths.txt
