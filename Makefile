@@ -23,7 +23,7 @@ all: place check
 # -----------------------------------------------------------------------------
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
-test: model-test unit bench place check check-fails early eco check-flow backend-check backend-check-fails
+test: model-test unit bench place check check-fails early eco check-flow backend-check backend-check-fails equiv equiv-fails
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -148,3 +148,6 @@ clean-layout:
 
 # Clock tree, routing, ECO, GDS and the final layout's checks
 include flow/backend.mk
+
+# Equivalence of the last netlist with the source, after the stages it reads
+include tools/eqcheck.mk

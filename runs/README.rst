@@ -24,5 +24,6 @@ first_routes               ECO          +12.4     0.0       +10.4   --          
 The area of run synthesis_size is that of the two-lane netlist before clock
 gating. The gated netlist that run placement_gated uses has 99,804 cells, and
 its synthesized area is not recorded. Run bench_workload, the throughput
-measurement of the testbench, has a record but no row, because none of these
-figures applies to it.
+measurement of the testbench, and run equivalence, the proof of the ECO
+netlist against the source, have records but no rows, because none of these
+figures applies to them.
