@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk : equivalence of the last layout netlist with the source
+# equivalence.mk : equivalence of the last layout netlist with the source
 # =============================================================================
 EQUIV_VERSION := eqcheck 0.14.0
 
@@ -44,7 +44,7 @@ $(EQUIV_DIR)/netlist.v: $(EQUIV_DB) tools/equiv_netlist.py
 
 # Synthesis writes the hints beside its netlist.
 $(EQUIV_HINTS)/hints.lec: $(BUILD)/synth/$(TOP).v
-	@test -f $@ || { echo "eqcheck.mk: $@ is missing, so synthesize again"; exit 1; }
+	@test -f $@ || { echo "equivalence.mk: $@ is missing, so synthesize again"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Jobs
