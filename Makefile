@@ -150,4 +150,4 @@ clean-layout:
 include flow/backend.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads
-include tools/eqcheck.mk
+include tools/equivalence.mk
