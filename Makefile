@@ -15,7 +15,7 @@ FLOW      := flow/common.tcl flow/settings.tcl
 PLATFORM  := $(BUILD)/platform/asap7_tech_7m.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all test model-test unit bench check-flow platform synth floorplan grid scan place check check-fails early \
+.PHONY: all test signoff model-test unit bench check-flow platform synth floorplan grid scan place check check-fails early \
         counts clean-layout
 
 all: place check
@@ -24,6 +24,10 @@ all: place check
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
 test: model-test unit bench place check check-fails early eco check-flow backend-check backend-check-fails equiv equiv-fails
+
+# Everything from a clean checkout to the whole sign-off run
+signoff: test gds
+	signoff run signoff/sru.toml
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

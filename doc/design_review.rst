@@ -22,10 +22,10 @@ leaves a case unchecked.
 | ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
 +======+====================================+==========+======================================+====================================+
 | R1   | out_tready was registered at the   | high     | The port register bank (179          | +test=backpressure, unit bench     |
-|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | packer_tb, the out_tready path at  |
-|      | taken at edge k, but a registered  |          | out_tready and sits at the east pins | +37.3 ps (run placement_gated,     |
-|      | ready is seen only at k+1, so a    |          | behind a balanced buffer tree. A     | placed, routed figure pending)     |
-|      | beat is sent twice when ready      |          | two-entry skid buffer gives the      |                                    |
+|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | packer_tb; signed off at SS with   |
+|      | taken at edge k, but a registered  |          | out_tready and sits at the east pins | -12.7 ps on 137 endpoints (run     |
+|      | ready is seen only at k+1, so a    |          | behind a balanced buffer tree. A     | signoff_first), listed as open     |
+|      | beat is sent twice when ready      |          | two-entry skid buffer gives the      | in the pending list                |
 |      | rises and lost when it falls.      |          | packer a registered ready, and the   |                                    |
 |      |                                    |          | late ready only selects its next     |                                    |
 |      |                                    |          | count.                               |                                    |
@@ -76,10 +76,10 @@ leaves a case unchecked.
 |      |                                    |          | SLVERR.                              |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R8   | The plan ran the buses east on M5  | high     | The line buffers form a spine, and   | global route at placement, 11      |
-|      | and M6, but M5 is vertical. M6     |          | the window buses leave it north and  | edges over capacity, at most 3     |
-|      | alone over the coefficient columns |          | south on M5 and M7. Since R15 the    | horizontal tracks and no vertical  |
-|      | gave 1,575 usable tracks against   |          | half 1 coefficient pins and the      | (run placement_gated, placed,      |
-|      | 1,664 bus bits.                    |          | beats cross the half 0 coefficient   | routed figure pending)             |
+|      | and M6, but M5 is vertical. M6     |          | the window buses leave it north and  | edges over (run placement_gated);  |
+|      | alone over the coefficient columns |          | south on M5 and M7. Since R15 the    | routed with no router marker, no   |
+|      | gave 1,575 usable tracks against   |          | half 1 coefficient pins and the      | open and no short (run             |
+|      | 1,664 bus bits.                    |          | beats cross the half 0 coefficient   | signoff_first)                     |
 |      |                                    |          | column on M6. The plan keeps a track |                                    |
 |      |                                    |          | table for every layer and checks the |                                    |
 |      |                                    |          | main buses against it.               |                                    |
@@ -102,9 +102,9 @@ leaves a case unchecked.
 |      | sign-off run fits on the build     |          | specification's upper bound.         | synthesis_size)                    |
 |      | machine in one level.              |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
-| R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of the shift mode, |
-|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | still to come                      |
-|      | and the scan inputs were never     |          |                                      |                                    |
+| R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of the shift       |
+|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | mode: setup +401.7 ps, hold        |
+|      | and the scan inputs were never     |          |                                      | +27.6 ps at SS (run signoff_first) |
 |      | timed.                             |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R13  | Asynchronous reset assertion       | high     | Every reset pin is synchronized on   | +test=reset_core, +test=reset_cfg, |

@@ -19,9 +19,13 @@ placement_gated            placement    -3.7      -4.0      --      11          
 clock_tree                 clock tree   +5.3      0.0       +6.1    --          --     20,919
 first_routes               route        +12.5     0.0       +1.0    3           23     22,786
 first_routes               ECO          +12.4     0.0       +10.4   --          23     23,118
+signoff_first              sign-off     -12.7     -1,033    +9.9    --          0      21,516
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
-The area of run synthesis_size is that of the two-lane netlist before clock
+Run signoff_first is the whole sign-off run on the ECO database of the
+project's own flow, after the floorplan fixes that run first_routes called
+for (flipped memories on the M4 tracks, gaps between back-to-back memories);
+its hold is the worst over both modes and all corners. The area of run synthesis_size is that of the two-lane netlist before clock
 gating. The gated netlist that run placement_gated uses has 99,804 cells, and
 its synthesized area is not recorded. Run bench_workload, the throughput
 measurement of the testbench, and run equivalence, the proof of the ECO
