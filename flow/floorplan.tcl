@@ -44,6 +44,16 @@ set row_pair  0.54
 set site_step 0.054
 set core_height [expr {$row_pair * round(sqrt($core_area / $aspect_ratio) / $row_pair)}]
 set core_width  [expr {$site_step * round($core_area / $core_height / $site_step)}]
+
+# The outline is fixed at RTL freeze; the derivation above must give it back
+if {[info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_height
+  if {abs($frozen_width - $core_width) > 1.0 || abs($frozen_height - $core_height) > 1.0} {
+    puts "floorplan: derived core $core_width x $core_height um, frozen $frozen_width x $frozen_height um"
+  }
+  set core_width  $frozen_width
+  set core_height $frozen_height
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

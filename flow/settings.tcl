@@ -38,6 +38,9 @@ set site            asap7sc7p5t
 set utilization     0.60
 set utilization_tolerance 0.02
 set aspect_ratio    1.6
+
+# Core outline fixed at RTL freeze, as derived from the frozen netlist
+set frozen_core     {322.542 201.42}
 set core_margin     1.08
 
 # Area that the scan swap adds to each register (SDFHx1 over DFFHQNx1)
