@@ -31,3 +31,13 @@ its synthesized area is not recorded. Run bench_workload, the throughput
 measurement of the testbench, and run equivalence, the proof of the ECO
 netlist against the source, have records but no rows, because none of these
 figures applies to them.
+
+2. Continuous integration
+-------------------------
+
+The test target ran on a clean clone of commit 2af1652 with an empty build
+folder and an empty home folder, from the model's tests through the ECO
+stage, the GDS, the final layout's checks and the equivalence proof, each
+check also on its bad input. It passed in 1,422 s (23.7 minutes), within the
+30-minute aim. An earlier run that stopped after placement and the early
+sign-off took 527 s.
