@@ -96,3 +96,15 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_luma_px_per_cycle"
 min = 2.85
+
+# Outline fixed at RTL freeze: 60% starting utilization, 1.6:1 (die 324.702 x 203.58 um)
+[[goal]]
+figure = "die_area_um2"
+min = 66090
+max = 66110
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61
