@@ -780,9 +780,10 @@ listed in the next table.
 |                      | every SLVERR case                                                |
 +----------------------+------------------------------------------------------------------+
 
-The reset runs place the reset in each cycle of a transfer between clocks. The
-assertions in the RTL are meaningful only after the first reset, because from a
-random start state some of them fire before reset has acted.
+The reset runs place the reset in each cycle of a transfer between clocks. Each
+assertion in the RTL is disabled until the reset of its clock domain has been
+asserted once. All runs also pass from a random start state of the design, with
+the assertions enabled.
 
 Each unit with its own hazards also has a unit bench in ``tests/unit``, as the
 next table lists.

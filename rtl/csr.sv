@@ -321,8 +321,25 @@ module csr (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(commit_toggle && read_toggle));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (axil_bvalid && !axil_bready) |=> axil_bvalid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (axil_rvalid && !axil_rready) |=> axil_rvalid);
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then. The flag is read as sampled, because disable iff
+  // takes current values and would let in the edge on which the reset
+  // first acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    !(commit_toggle && read_toggle));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    (axil_bvalid && !axil_bready) |=> axil_bvalid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    (axil_rvalid && !axil_rready) |=> axil_rvalid);
+`endif
 
 endmodule

@@ -130,7 +130,23 @@ module csr_core (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) coef_rvalid |-> reading);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(coef_write && coef_read));
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then. The flag is read as sampled, because disable iff
+  // takes current values and would let in the edge on which the reset
+  // first acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    coef_rvalid |-> reading);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    !(coef_write && coef_read));
+`endif
 
 endmodule

@@ -349,8 +349,19 @@ module isp_rx
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(take && skid_valid))
         else $error("isp_rx: beat taken while the skid register is full");
       assert (!(wr_valid && (wr_macro > 4'd14)))
@@ -359,5 +370,6 @@ module isp_rx
         else $error("isp_rx: beat taken at a closed packet boundary");
     end
   end
+`endif
 
 endmodule

@@ -308,13 +308,25 @@ module lane_fetch #(
 
   assign busy = (state != IDLE) | (|land_valid);
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(land && land_word == 2'd1 && advance))
         else $error("lane: window item landed while consumed");
       assert (!(|(release_d2 & taken)))
         else $error("lane: window word released and taken together");
     end
   end
+`endif
 
 endmodule

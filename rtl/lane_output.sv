@@ -212,13 +212,25 @@ module lane_output (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(luma_commits && luma_count == 3'(DEPTH) && !luma_pop))
         else $error("lane: luma record FIFO overflow");
       assert (!(chroma_commit && chroma_count == 3'(DEPTH) && !chroma_pop))
         else $error("lane: chroma record FIFO overflow");
     end
   end
+`endif
 
 endmodule

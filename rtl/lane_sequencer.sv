@@ -220,13 +220,25 @@ module lane_sequencer (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(row_middle && !luma_ready))
         else $error("lane: luma window not ready inside a step");
       assert (luma_reserved <= DEPTH && chroma_reserved <= DEPTH)
         else $error("lane: output credit overrun");
     end
   end
+`endif
 
 endmodule

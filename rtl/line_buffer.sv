@@ -256,8 +256,19 @@ module line_buffer
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert ((luma_req & ~slot_q) == '0)
         else $error("line_buffer: luma request outside its slot");
       assert ((chroma_req & ~slot_q) == '0)
@@ -280,5 +291,6 @@ module line_buffer
       end
     end
   end
+`endif
 
 endmodule

@@ -125,17 +125,39 @@ module map_fifo (
     return bin;
   endfunction
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then. The flag is read as sampled, because disable iff
+  // takes current values and would let in the edge on which the reset
+  // first acts.
+  logic wr_reset_seen = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_reset_seen <= 1'b1;
+    end
+  end
+
+  logic rd_reset_seen = 1'b0;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_reset_seen <= 1'b1;
+    end
+  end
+
   // A running side sees the other pointer only move forward, by at most the
   // two codes that the faster core_clk side can step in one npu_clk cycle
-  assert property (@(posedge rd_clk) disable iff (rd_rst !== 1'b0)
+  assert property (@(posedge rd_clk) disable iff (rd_rst !== 1'b0 || !$sampled(rd_reset_seen))
     5'(gray_to_bin(wr_gray_sync) - gray_to_bin($past(wr_gray_sync))) <= 5'd2);
-  assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0)
+  assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0 || !$sampled(wr_reset_seen))
     5'(gray_to_bin(rd_gray_sync) - gray_to_bin($past(rd_gray_sync))) <= 5'd2);
 
   // Occupancy as seen by each side stays within the depth
-  assert property (@(posedge rd_clk) disable iff (rd_rst !== 1'b0)
+  assert property (@(posedge rd_clk) disable iff (rd_rst !== 1'b0 || !$sampled(rd_reset_seen))
     5'(gray_to_bin(wr_gray_sync) - rd_bin) <= 5'd16);
-  assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0)
+  assert property (@(posedge wr_clk) disable iff (wr_rst !== 1'b0 || !$sampled(wr_reset_seen))
     5'(wr_bin - gray_to_bin(rd_gray_sync)) <= 5'd16);
+`endif
 
 endmodule

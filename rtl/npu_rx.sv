@@ -72,8 +72,22 @@ module npu_rx (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then. The flag is read as sampled, because disable iff
+  // takes current values and would let in the edge on which the reset
+  // first acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_any) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No word is taken while the skid register is held
-  assert property (@(posedge clk) disable iff (reset_any !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset_any !== 1'b0 || !$sampled(reset_seen))
     take |-> !(held_valid && !out_free));
+`endif
 
 endmodule

@@ -438,13 +438,25 @@ module seam_beats (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(push && (queue_count == 4'(DEPTH)) && !pop))
         else $error("beat queue overflow");
       assert (!(op_valid && op_beat && (credit_count == 4'd0) && !pop))
         else $error("beat issued without credit");
     end
   end
+`endif
 
 endmodule

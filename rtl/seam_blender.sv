@@ -927,21 +927,33 @@ module seam_blender
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && cur_load && event_left) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && cur_load && event_left) begin
       assert (held_left ? (held_tag[slot_left][group_index] == {head_band[0], 2'b10})
                         : (held_tag[slot_left][group_index] == 3'd0))
         else $error("seam slot %0d group %0d holds a side of another tile", slot_left, group_index);
     end
-    if (!rst && cur_load && event_right) begin
+    if (!rst && reset_seen && cur_load && event_right) begin
       assert (held_right ? (held_tag[slot_right][group_index] == {head_band[0], 2'b01})
                          : (held_tag[slot_right][group_index] == 3'd0))
         else $error("seam slot %0d group %0d holds a side of another tile", slot_right, group_index);
     end
-    if (!rst && cur_load && !head_luma && (chroma_count[head_lane] != 3'd0)) begin
+    if (!rst && reset_seen && cur_load && !head_luma && (chroma_count[head_lane] != 3'd0)) begin
       assert (head_group[1:0] == chroma_group[head_lane])
         else $error("chroma records of lane %0d cross a row group", head_lane);
     end
   end
+`endif
 
 endmodule

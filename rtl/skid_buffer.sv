@@ -62,11 +62,23 @@ module skid_buffer #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(push && (count == 2'd2)))
         else $error("skid buffer overflow");
     end
   end
+`endif
 
 endmodule

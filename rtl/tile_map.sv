@@ -412,12 +412,28 @@ module tile_map (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(ram_enable));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stripe_start && start_pending));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then. The flag is read as sampled, because disable iff
+  // takes current values and would let in the edge on which the reset
+  // first acts.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    $onehot0(ram_enable));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
+    !(stripe_start && start_pending));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
     (ram_write && in_use_valid) |-> (ram_enable[{in_use_slot, 1'b0}] == 1'b0
                                      && ram_enable[{in_use_slot, 1'b1}] == 1'b0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
     (receive == RX_FILL) |-> (slot_used[fill_slot] && !slot_complete[fill_slot]));
+`endif
 
 endmodule

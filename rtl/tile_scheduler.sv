@@ -280,8 +280,19 @@ module tile_scheduler
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the start state is
+  // arbitrary until then.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert ($onehot0(tile_valid))
         else $error("tile_scheduler: tile_valid not one-hot");
       assert (!(dispatch && ({1'b0, done_count} + 8'd1 < {1'b0, next_band})))
@@ -298,5 +309,6 @@ module tile_scheduler
         else $error("tile_scheduler: retire of column %0d", retire_col);
     end
   end
+`endif
 
 endmodule
