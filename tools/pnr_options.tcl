@@ -13,3 +13,9 @@
 # out_tready path to the gate's enable 15 ps short. Copies of the gates beside
 # their leaves take the clock later (-15.5 ps became +0.6 ps at SS).
 set cts_options {-max_skew 25 -clone_clock_gates}
+
+# Repairs keep the buffer on every port, which the electrical sign-off check
+# asks for, instead of removing those that do not pay for themselves.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
