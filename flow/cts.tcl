@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-clock_tree_synthesis {*}$cts_options
+# SLVT buffers keep the tree short. Left to choose, the builder took LVT ones,
+# and the registers' mean latency at SS rose from 242 to 324 ps, so that the
+# 5% derates on both sides of every path took 8 ps more.
+set clock_buffers [lmap size {2 3 4f 6f 8 12f 16f} { string cat BUFx $size _ASAP7_75t_SL }]
+clock_tree_synthesis {*}$cts_options -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
 
 # -----------------------------------------------------------------------------
 # Memory clock pins on the register tree
@@ -139,6 +143,69 @@ while {$gap > $step / 2 && $inserted < 24} {
   set step [expr {max($last - $gap, 1.0)}]
 }
 puts "cts: $inserted delay buffers on cfg_clk, [format %.1f $gap] ps left to core_clk"
+
+# -----------------------------------------------------------------------------
+# Output port bank clocked after the mean
+# -----------------------------------------------------------------------------
+# out_tready arrives 464 ps after the registers' mean clock arrival and selects
+# every register of the output bank. The packer's registers, the skid buffer's
+# among them, get leaf buffers of their own until they are clocked about
+# bank_skew after the mean, within the port registers' limit of 35.7 ps (5% of
+# the period). The skid buffer moves with the bank, so that hold between the
+# two needs no delay cells, which would sit on the out_tready path at the
+# bank's inputs. The paths from the bank to the out_* pins have time to spare.
+set bank_skew  18.0
+set bank_limit 30.0
+set bank_cell  BUFx2_ASAP7_75t_SL
+set bank_group 12
+set bank_pins  {}
+foreach pin [register_clock_pins core_clk] {
+  if {[string match u_packer.* [get_full_name $pin]]} { lappend bank_pins $pin }
+}
+set core_mean  [mean_of [dict values [clock_arrivals core_clk [register_clock_pins core_clk] func_slow]]]
+
+# Each leaf is judged on its own, since the tree's leaves already spread by
+# some 40 ps. A small buffer goes in front of every few of a leaf's packer
+# registers while the latest of them stays within bank_limit after the mean
+# with the buffer's delay added. That delay is taken as the largest step seen.
+set step 25.0
+set inserted 0
+set arrivals [clock_arrivals core_clk $bank_pins func_slow]
+for {set round 0} {$round < 3} {incr round} {
+  set leaves {}
+  foreach pin $bank_pins {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  set early {}
+  dict for {net pins} $leaves {
+    set offsets [lmap pin $pins { expr {[dict get $arrivals $pin] - $core_mean} }]
+    if {[mean_of $offsets] < $bank_skew && [tcl::mathfunc::max {*}$offsets] + $step < $bank_limit} {
+      dict set early $net $pins
+    }
+  }
+  if {![dict size $early]} break
+
+  dict for {net pins} $early {
+    for {set first 0} {$first < [llength $pins]} {incr first $bank_group} {
+      insert_buffer -net $net -load_pins [lrange $pins $first [expr {$first + $bank_group - 1}]] \
+        -buffer_cell $bank_cell -buffer_name bank_clock_delay -net_name bank_clock
+      incr inserted
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set before $arrivals
+  set arrivals [clock_arrivals core_clk $bank_pins func_slow]
+  dict for {net pins} $early {
+    foreach pin $pins {
+      set step [expr {max($step, [dict get $arrivals $pin] - [dict get $before $pin])}]
+    }
+  }
+}
+set offsets [lmap {pin at} [clock_arrivals core_clk $bank_pins func_slow] { expr {$at - $core_mean} }]
+puts [format "cts: %d registers of the packer, %d buffers of up to %.1f ps, %.1f ps after the mean, %.1f to %.1f" \
+  [llength $bank_pins] $inserted $step [mean_of $offsets] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # The port budgets' reference registers are chosen anew on the final trees.
 read_constraints_after_tree

@@ -250,8 +250,12 @@ proc edge_point {side share} {
 }
 
 set region_side {north top south bottom west left east right}
+set single_ports {}
 foreach {pattern side start end} $pin_sides {
-  set ports [lmap port [get_ports $pattern] { get_name $port }]
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {[get_name $port] ni $single_ports} { lappend ports [get_name $port] }
+  }
   if {![llength $ports]} {
     error "floorplan: no port matches $pattern"
   }
@@ -261,6 +265,7 @@ foreach {pattern side start end} $pin_sides {
     set pin_size [expr {$side in {north south} ? {0.024 0.084} : {0.084 0.024}}]
     place_pin -pin_name [lindex $ports 0] -layer $layer -location [edge_point $side $start] \
       -pin_size $pin_size -force_to_die_boundary
+    lappend single_ports [lindex $ports 0]
     continue
   }
   set length [expr {$side in {north south} ? $die_width : $die_height}]

@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/stitch.tcl
 source flow/vt.tcl
+source tools/pnr_options.tcl
 load_stage scan
 source $platform_dir/fastroute.tcl
 
@@ -15,11 +16,48 @@ file mkdir $reports
 unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port but the clocks gets a buffer at its pin before placement, so that
+# the logic behind it sees one known driver or load. The scan ports get theirs
+# when the chains are stitched. The buffer on out_tready is the root of that
+# input's tree, which repair builds and sizes below.
+keep_port_buffers
+buffer_ports -inputs -outputs
+
+# Timing-driven placement would otherwise turn some port buffers into pairs of
+# inverters, which leaves logic at the pin. out_tready's buffer drives the
+# select logic of the whole output bank, so it is sized up before it is held.
+proc buffer_of_port {port} {
+  set pins [get_pins -of_objects [get_nets -of_objects $port]]
+  if {[llength $pins] != 1} { return "" }
+  set cell [get_cells -of_objects $pins]
+  if {![string match BUF* [get_property $cell ref_name]]} { return "" }
+  return $cell
+}
+replace_cell [buffer_of_port [get_ports out_tready]] BUFx6f_ASAP7_75t_SL
+foreach port [get_ports *] {
+  set cell [buffer_of_port $port]
+  if {$cell ne ""} { set_dont_touch $cell }
+}
+
+# -----------------------------------------------------------------------------
 # Global placement and scan chains
 # -----------------------------------------------------------------------------
 global_placement -density $placement_density -timing_driven -routability_driven
 
 stitch_scan_chains $reports/chains.rpt
+
+# Every port but the clocks and supplies now has one buffer and nothing else
+set unbuffered {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name in {core_clk cfg_clk npu_clk} || [get_property $port direction] ni {input output}} continue
+  if {[buffer_of_port $port] eq ""} { lappend unbuffered $name }
+}
+if {[llength $unbuffered]} {
+  error "place: [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+}
 
 # -----------------------------------------------------------------------------
 # Repair and legalization

@@ -55,7 +55,10 @@ set back_gap        0.54
 # Pins
 # -----------------------------------------------------------------------------
 # Edge of each group of ports and the span that it takes, as shares of the
-# edge from its west or south end. A span of one point places a single port.
+# edge from its west or south end. A span of one point places a single port,
+# which the groups after it leave out. The output stream keeps to the middle
+# of the east edge, with out_tready at its centre, so that the port bank and
+# the tree of the late ready stay short.
 set pin_sides {
   core_clk    north  0.500  0.500
   cfg_clk     north  0.515  0.515
@@ -66,7 +69,8 @@ set pin_sides {
   npu_clk     west   0.440  0.440
   npu_rst_n   west   0.420  0.420
   npu_map_*   west   0.050  0.400
-  out_*       east   0.050  0.950
+  out_tready  east   0.500  0.500
+  out_*       east   0.350  0.650
   scan_*      south  0.100  0.900
 }
 set pin_layer_horizontal M4

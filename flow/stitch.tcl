@@ -16,6 +16,31 @@ proc output_net {iterm name} {
   return $net
 }
 
+# Buffer at a scan port, between the port's net and a new net on the chain
+# side. The scan ports join the chains only here, after the other ports have
+# their buffers.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_chain]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect $inner
+  } else {
+    set outer [$bterm getNet]
+    $bterm disconnect
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+    $bterm connect $inner
+  }
+  return $inner
+}
+
 # Serpentine order through bands of the given height
 proc serpentine {entries band} {
   set rows [dict create]
@@ -100,6 +125,7 @@ proc stitch_scan_chains {report_file} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
       }
+      set net [port_buffer $scan_in scan_in_$chain]
       set position 0
       foreach inst $order {
         [$inst findITerm SI] connect $net
@@ -124,6 +150,7 @@ proc stitch_scan_chains {report_file} {
         }
       }
       $scan_out connect $net
+      port_buffer $scan_out scan_out_$chain
       puts $report [format "%-6d %-10s %8d   %s / %s" $chain $clock [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
