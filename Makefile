@@ -23,7 +23,8 @@ all: place check
 # -----------------------------------------------------------------------------
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
-test: model-test unit bench place check check-fails early eco check-flow backend-check backend-check-fails equiv equiv-fails
+test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
+      equiv equiv-fails
 
 # Everything from a clean checkout to the whole sign-off run
 signoff: test gds
@@ -152,6 +153,10 @@ clean-layout:
 
 # Clock tree, routing, ECO, GDS and the final layout's checks
 include flow/backend.mk
+
+# Pictures of the final layout and the views for chip integration
+include flow/picture.mk
+include flow/handoff.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads
 include tools/equivalence.mk
