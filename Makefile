@@ -26,9 +26,10 @@ all: place check
 test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
       equiv equiv-fails
 
-# Everything from a clean checkout to the whole sign-off run
+# Everything from a clean checkout to the whole sign-off run. SIGNOFF_ARGS can
+# add --record or --release.
 signoff: test gds
-	signoff run signoff/sru.toml
+	signoff run signoff/sru.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
