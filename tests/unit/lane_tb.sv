@@ -40,6 +40,7 @@ module lane_tb;
   // --------------------------------------------------------------------------
   // Device
   // --------------------------------------------------------------------------
+  logic         scan_en = 1'b0;
   logic         tile_valid;
   logic         tile_ready;
   logic [6:0]   tile_band;
@@ -76,7 +77,7 @@ module lane_tb;
   lane dut (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_band      (tile_band),
@@ -335,12 +336,18 @@ module lane_tb;
   int     start_tile [90];
   logic   gap;
   logic   loaded = 1'b0;
+  logic   pause;
 
   always @(posedge clk) begin
     gap <= ($urandom % 100) < gap_percent;
   end
 
-  assign tile_valid = !rst && loaded && dispatched < tile_count && !gap;
+  // Dispatch stops before these tiles until the lane has been idle a while
+  function automatic bit idle_before(int t);
+    return t == 10 || t == 45 || t == 75;
+  endfunction
+
+  assign tile_valid = !rst && loaded && dispatched < tile_count && !gap && !pause;
   assign tile_band = 7'(int'(tile_words[dispatched][11:5]));
   assign tile_col = tile_words[dispatched][4:0];
   assign tile_class = tile_words[dispatched][13:12];
@@ -357,11 +364,16 @@ module lane_tb;
   logic   ready_seen = 1'b0;
   int     timing_errors = 0;
   longint startup = 0;
+  longint paused = 0;
+
+  function automatic bit short_tile(int t);
+    return int'(tile_words[t][11:5]) * 16 + 8 == rows;
+  endfunction
 
   function automatic int tile_cycles(int t);
     int length;
     length = tile_words[t][14] ? 1024 : 512;
-    if (int'(tile_words[t][11:5]) * 16 + 8 == rows) length = length / 2;
+    if (short_tile(t)) length = length / 2;
     return length;
   endfunction
 
@@ -371,6 +383,8 @@ module lane_tb;
       if (tile_ready && !ready_seen && dispatched > 0) begin
         if (starts == 0) begin
           startup <= cycle - first_dispatch;
+        end else if (idle_before(starts)) begin
+          paused <= paused + cycle - last_start - 64'(tile_cycles(starts - 1));
         end else if (timed && starts < tile_count && cycle - last_start != 64'(tile_cycles(starts - 1))) begin
           $error("tile %0d took %0d cycles, expected %0d", starts - 1, cycle - last_start, tile_cycles(starts - 1));
           timing_errors <= timing_errors + 1;
@@ -379,6 +393,91 @@ module lane_tb;
         last_start <= cycle;
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane clock gate: closed while idle, open while working
+  // --------------------------------------------------------------------------
+  // Both states are judged from the ports. Finished records may wait behind a
+  // closed gate, up to 12 of them in the two record FIFOs, so only a larger
+  // debt of records shows that a tile is still being worked on.
+  localparam int RECORD_ROOM  = 12;
+  localparam int IDLE_STRETCH = 24;
+
+  int   accepted_records = 0;
+  int   owed;
+  logic write_sent = 1'b0;
+  logic read_pending = 1'b0;
+  logic fetch_pending;
+  logic lane_idle;
+  logic lane_working;
+  int   idle_run = 0;
+  int   resumed_at = -1;
+  logic expect_closed = 1'b0;
+  logic expect_open = 1'b0;
+  bit   gated_rise = 1'b0;
+  int   idle_checked = 0;
+  int   working_checked = 0;
+  int   gate_errors = 0;
+
+  always @(posedge clk) begin
+    if (tile_valid && tile_ready) begin
+      accepted_records <= accepted_records + (short_tile(dispatched) ? 32 : 64);
+    end
+  end
+
+  assign owed = accepted_records - records;
+
+  always_comb begin
+    fetch_pending = luma_req || chroma_req;
+    for (int k = 0; k < 3; k++) begin
+      fetch_pending = fetch_pending || luma_pipe_valid[k] || chroma_pipe_valid[k];
+    end
+  end
+
+  assign lane_idle = !rst && owed == 0 && !fetch_pending && !write_sent && !read_pending && !coef_write && !coef_read;
+  assign lane_working = !rst && (owed > RECORD_ROOM || !tile_ready || fetch_pending || write_sent ||
+                                 (read_pending && !coef_rvalid));
+
+  // Idle cycles are checked from the first one without a drain margin,
+  // because a gated edge depends on exactly the cycle that it ends.
+  always @(posedge clk) begin
+    write_sent <= !rst && coef_write;
+    read_pending <= !rst && (coef_read || (read_pending && !coef_rvalid));
+    idle_run <= lane_idle ? idle_run + 1 : 0;
+    expect_closed <= lane_idle && !scan_en;
+    expect_open <= lane_working || (!rst && scan_en);
+  end
+
+  assign pause = idle_before(dispatched) && resumed_at != dispatched;
+
+  always @(posedge clk) begin
+    if (pause && idle_run >= IDLE_STRETCH) begin
+      resumed_at <= dispatched;
+    end
+  end
+
+  always @(posedge dut.u_clock_gate.gated_clk) begin
+    gated_rise = 1'b1;
+  end
+
+  // The edge that ends a cycle is judged half a cycle later
+  always @(negedge clk) begin
+    if (expect_closed) begin
+      idle_checked = idle_checked + 1;
+      if (gated_rise) begin
+        gate_errors = gate_errors + 1;
+        if (gate_errors <= 10) $error("gated clock edge at cycle %0d while the lane is idle", cycle - 1);
+      end
+    end
+    if (expect_open) begin
+      working_checked = working_checked + 1;
+      if (!gated_rise) begin
+        gate_errors = gate_errors + 1;
+        if (gate_errors <= 10) $error("no gated clock edge at cycle %0d while the lane works or scan_en is 1", cycle - 1);
+      end
+    end
+    gated_rise = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -408,6 +507,13 @@ module lane_tb;
       coef_write = 1'b0;
       @(negedge clk);
     end
+
+    // Idle after the load, then the test enable alone opens the gate
+    repeat (IDLE_STRETCH) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (IDLE_STRETCH) @(negedge clk);
 
     // Read back a few words
     for (int k = 0; k < 6; k++) begin
@@ -443,12 +549,18 @@ module lane_tb;
 
     $display("lane_tb: slots %0d ready %0d%% gaps %0d%%: %0d tiles, %0d records, %0d luma and %0d chroma requests",
              slots, ready_percent, gap_percent, tiles_done, records, luma_requests, chroma_requests);
-    $display("lane_tb: first tile started %0d cycles after dispatch; tiles took %0d cycles (sum of tile lengths %0d)",
-             startup, last_start - first_dispatch - startup, 64'(expected_cycles - tile_cycles(tile_count - 1)));
-    if (errors == 0 && timing_errors == 0 && tiles_done == tile_count && records == (tile_count - 30) * 64 + 30 * 32) begin
+    $display("lane_tb: first tile started %0d cycles after dispatch; tiles took %0d cycles (sum of tile lengths %0d, idle pauses %0d)",
+             startup, last_start - first_dispatch - startup, 64'(expected_cycles - tile_cycles(tile_count - 1)), paused);
+    $display("lane_tb: clock gate checked closed in %0d idle cycles and open in %0d working or scan cycles, %0d errors",
+             idle_checked, working_checked, gate_errors);
+    if (idle_checked == 0 || working_checked == 0) begin
+      $error("clock gate unchecked: %0d idle and %0d working cycles", idle_checked, working_checked);
+    end
+    if (errors == 0 && timing_errors == 0 && gate_errors == 0 && idle_checked > 0 && working_checked > 0 &&
+        tiles_done == tile_count && records == (tile_count - 30) * 64 + 30 * 32) begin
       $display("UNIT PASS");
     end else begin
-      $error("UNIT FAIL: %0d data errors, %0d timing errors", errors, timing_errors);
+      $error("UNIT FAIL: %0d data errors, %0d timing errors, %0d clock gate errors", errors, timing_errors, gate_errors);
     end
     $finish;
   end
