@@ -5,199 +5,387 @@ Psephite-SRU Integration Notes
 1. Block
 ========
 
-Psephite-SRU is delivered as one hard block, the level ``sru`` with the top
-module ``sru_top`` and LANES set to 2, and the SoC carries one instance. Its
-ports, registers and behaviour are specified in *Psephite-SRU Interface*, and
-its floorplan in *Psephite-SRU Plan*, section 9. The outline is a rectangle of
-1.6:1, fixed at RTL freeze. At the latest placement the core is 322.0 by 201.4
-um and the die 324.2 by 203.6 um (run placement_gated). The ISP stream and the
-NPU link enter on the west edge, the output stream leaves on the east edge,
-AXI4-Lite and the core_clk and cfg_clk pins sit on the north edge, and the scan
-ports on the south edge.
+Psephite-SRU is a 2x super-resolution engine for the camera SoC. It is
+delivered as one hard block, the level ``sru`` with the top module ``sru_top``
+and two lanes, and the SoC carries one instance. Its ports, registers and
+behaviour are specified in *Psephite-SRU Interface*, and its floorplan and
+clocking in *Psephite-SRU Plan*.
 
-2. Clocks
+The outline is a rectangle of 1.6:1, fixed at RTL freeze. The core is 322.542
+by 201.42 um and lies 1.08 um inside the die on each side, which makes the die
+324.702 by 203.58 um (66,103 um2). The block uses only M1 to M7 of ASAP7, as
+the product does. Its set-up is derived from the kit by removing M8, M9, V7 and
+V8, with the layers that stand on M9, and the kit's DRC and LVS decks apply as
+they are. The block routes signals on M2 to M7 across its whole area. The SoC
+therefore routes nothing over it and reaches each signal at the block's edges.
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+The closing layout, made in run closure_out_tready, meets setup at SS. Its
+worst setup slack in the flow's ECO stage is +9.8 ps, on the ``out_tready``
+path (section 6), and the sign-off slack check on that layout gives +9.6 ps for
+setup and +10.6 ps for hold (run closure_out_tready). No miss is pending. The
+block counts as signed off once a whole sign-off run on this layout passes, and
+the power and IR-drop figures of section 7 will then be taken from that run.
+
+2. Hand-off views
+=================
+
+``make handoff`` builds the views in the next table from the routed database
+of the ECO stage and collects them in one folder. The views are built against
+one sign-off run, and only while the routed DEF and the GDS are still the files
+that this run read. The summary and the manifest carry that run's verdict.
+
++------------------+----------------------------------------------+----------------------------------------------+
+| View             | Contents                                     | How it is built                              |
++==================+==============================================+==============================================+
+| GDS              | The layout on M1 to M7 with the standard     | A copy of the merged GDS that the sign-off   |
+|                  | cells merged in. The 26 memories are empty   | run read. The layer check finds nothing on   |
+|                  | cells under their own names, because the     | V7, M8, V8 or M9.                            |
+|                  | kit's memory macros have no layout.          |                                              |
++------------------+----------------------------------------------+----------------------------------------------+
+| LEF              | Abstract with the outline, the 436 signal    | Written by the router from the routed        |
+|                  | pins on M4 and M5, the VDD and VSS pins on   | database, and checked against the DEF, the   |
+|                  | the M7 straps and obstructions over the      | netlist and the pin settings.                |
+|                  | whole block on every layer that it uses.     |                                              |
++------------------+----------------------------------------------+----------------------------------------------+
+| Liberty          | Timing model of the functional mode, one     | Written in a session of its own for each     |
+|                  | file for each of SS (0.63 V, 100 C), TT      | corner, with only that corner's cell         |
+|                  | (0.70 V, 25 C) and FF (0.77 V, 0 C). Each    | libraries, sign-off's parasitics of the      |
+|                  | file names the ports whose arcs pass through | corner and the corner's functional SDC       |
+|                  | a memory, which are estimates (section 9).   | without its port drivers.                    |
++------------------+----------------------------------------------+----------------------------------------------+
+| Netlist          | Verilog of the routed design with the port   | Written from the routed database.            |
+|                  | buffers, the scan flip-flops and the 16      |                                              |
+|                  | chains, without fill, tap and decap cells.   |                                              |
++------------------+----------------------------------------------+----------------------------------------------+
+| SPEF             | Parasitics of the routed wires, one file for | Copied from the extraction of the sign-off   |
+|                  | each of SS, TT and FF.                       | run. ASAP7 has one set of RC rules, so the   |
+|                  |                                              | three files are equal.                       |
++------------------+----------------------------------------------+----------------------------------------------+
+| SDC              | Six files, one for each mode (func and       | The mode's constraints are read on the       |
+|                  | shift) and corner. Each needs no other file  | routed database with sign-off's parasitics   |
+|                  | and gives every port delay at the block's    | of the corner and written out with the port  |
+|                  | clock ports.                                 | delays resolved as described below. Each     |
+|                  |                                              | file is then read back alone.                |
++------------------+----------------------------------------------+----------------------------------------------+
+| Sign-off summary | The verdict of the sign-off run, the state   | Taken from the report of that run.           |
+|                  | of each of its checks with every item that   |                                              |
+|                  | did not pass, and its main figures.          |                                              |
++------------------+----------------------------------------------+----------------------------------------------+
+| Manifest         | Every file of the hand-off with its size,    | Written last, and only when every view is    |
+|                  | SHA-256 checksum and a note, the sign-off    | present, every SDC file has read back, the   |
+|                  | run with its verdict, and the commit that    | mean clock latency of each session lies      |
+|                  | the views were built from.                   | within 2 ps of sign-off's, and the DEF and   |
+|                  |                                              | GDS are still those that the run read.       |
++------------------+----------------------------------------------+----------------------------------------------+
+
+The constraint files are self-contained and give every port delay at the
+block's clock ports, for the corner named in the file. In the project's
+constraints a port budget counts from the clock pin of one reference register
+per clock, the register whose clock arrival lies nearest the mean of that
+clock's registers. The timer takes that register as the launching clock of an
+input and as the capturing clock of an output. Each input delay therefore has
+the reference register's late clock latency added for -max and its early
+latency for -min, and each output delay has the early latency taken off for
+-max and the late latency for -min. The header of each file lists the
+reference registers with both latencies.
+
+Input slacks under these files equal those of sign-off. Output slacks are lower
+than sign-off's by the clock reconvergence pessimism that the launching
+register shares with the reference register, because sign-off credits it and a
+port delay cannot carry it. The difference is at most 25.2 ps at SS, 20.2 ps at
+TT and 12.6 ps at FF (hand-off built against run signoff_first). The output
+budgets as signed off include that credit, so a chip-level check of the outputs
+should use the hand-off files. Each file is read back alone in a fresh session,
+and the hand-off fails when an input's slack differs from the project
+constraints' by more than 0.5 ps, or an output's does so once the reconvergence
+credit is set aside.
+
+3. Pins
+=======
+
+Signal pins on the west and east edges lie on M4 and those on the north and
+south edges on M5, as the next table shows. Each pin is 0.024 by 0.084 um on
+the die edge, and neighbouring pins stand at least two tracks apart. A span is
+given as a share of the edge from its west or south end, as the flow's pin
+settings give it, and in um on the die. A port with a span of one point is
+placed at that point on the nearest track, ahead of the group that would
+otherwise hold it, and that group leaves it out. The pin placer sets the place
+of every other pin within its group's span.
+
+=====  ===========================  ====  =====  ==============  ================
+Edge   Ports                        Pins  Layer  Span, share     Span (um)
+=====  ===========================  ====  =====  ==============  ================
+west   NPU link (npu_map_*)         34    M4     0.050 to 0.400  10.18 to 81.43
+west   npu_rst_n                    1     M4     0.420           85.50
+west   npu_clk                      1     M4     0.440           89.58
+west   ISP stream (isp_*)           77    M4     0.500 to 0.950  101.79 to 193.40
+north  AXI4-Lite (axil_*)           106   M5     0.150 to 0.460  48.71 to 149.36
+north  core_clk                     1     M5     0.500           162.35
+north  cfg_clk                      1     M5     0.515           167.22
+north  core_rst_n                   1     M5     0.540           175.34
+north  cfg_rst_n                    1     M5     0.555           180.21
+east   out_tready                   1     M4     0.500           101.79
+east   output stream, other out_*   179   M4     0.350 to 0.650  71.25 to 132.33
+south  scan_en, scan_in, scan_out   33    M5     0.100 to 0.900  32.47 to 292.23
+total                               436
+=====  ===========================  ====  =====  ==============  ================
+
+``out_tready`` stands alone at the middle of the east edge, and the other 179
+pins of the output stream are gathered around it in front of the port register
+bank, so that the bank and the tree of ``out_tready`` stay short. M7 carries
+only the supply pins (section 7).
+
+4. Clocks
 =========
 
-The SoC supplies the three clocks in the next table. Each must run whenever one
-of the resets is asserted.
+The SoC supplies the three clocks in the next table.
 
-=========  =========  ==========================================================
-Pin        Frequency  Source
-=========  =========  ==========================================================
-core_clk   1.4 GHz    the SoC's clock generator
-cfg_clk    700 MHz    core_clk divided by 2 in the SoC, rising edges aligned
-                      with core_clk's at the two pins
-npu_clk    1.0 GHz    the NPU's clock, asynchronous to the other two
-=========  =========  ==========================================================
+========  =========  =====================  ===============================================
+Pin       Frequency  Source                 Phase at the pin
+========  =========  =====================  ===============================================
+core_clk  1.4 GHz    SoC clock generator    reference
+cfg_clk   700 MHz    core_clk divided by 2  each rising edge on a rising edge of core_clk,
+                     in the SoC             50% duty cycle
+npu_clk   1.0 GHz    clock of the NPU       asynchronous to the other two
+========  =========  =====================  ===============================================
 
-The block balances its cfg_clk tree to the insertion delay of core_clk and
-times the paths between the two as single-cycle paths of related clocks, with
-21 ps of setup and 8 ps of hold uncertainty. Skew between the core_clk and
-cfg_clk pins adds directly to those paths, so the SoC must keep it below their
-worst slack, which the block's sign-off timing report gives and the table in
-section 4 records. In the shift mode the tester drives all three clock pins at
-100 MHz with aligned rising edges.
+cfg_clk enters on its own pin, and its phase at the block's boundary is that of
+core_clk. Each rising edge of cfg_clk must coincide at the pins with a rising
+edge of core_clk, and which of each two core_clk edges it meets does not
+matter. The block times the paths between the two clocks as single-cycle paths
+of related clocks, with 21 ps of setup and 8 ps of hold uncertainty, and delays
+its cfg_clk tree to core_clk's insertion at the registers that cross. At SS
+cfg_clk arrives there 2.2 ps before core_clk, with 15.5 ps of skew between two
+of them at worst (run first_routes).
 
-3. Resets
+Skew between the core_clk and cfg_clk pins adds directly to the crossing paths.
+The closing layout meets hold in every path (section 1), but the crossing
+paths' own setup and hold slacks are not reported apart, so the skew that they
+tolerate is not yet known. The SoC should therefore divide cfg_clk from
+core_clk near the block and route the two pins with matched delays.
+
+The clock latency inside the block is listed, corner by corner, in the
+headers of the hand-off constraint files (section 2).
+
+5. Resets
 =========
 
 The three resets (``core_rst_n``, ``cfg_rst_n`` and ``npu_rst_n``) are active
-low and may come from any source, asynchronous to every clock. The block
-synchronizes both edges of each in every domain that it reaches, and bounds
-each pin's path to its first synchronizer stage to 714 ps. Each reset must be
-held low for at least 16 ns with all three clocks running, and the resets may
-be asserted and released in any order. The SoC must also meet the obligations
-in the next table.
+low and may come from any source, asynchronous to the clocks. The block
+synchronizes both edges of each in each domain that it reaches and bounds each
+pin's path to its first synchronizer stage to 714 ps. The SoC times nothing on
+them. Each reset must be held low for at least 16 ns while all three clocks run
+(*Psephite-SRU Interface*, section 9.2), and the resets may be asserted and
+released in any order and with any overlap. At power-up, all three held
+together for 16 ns bring every control register and every output with a reset
+value to that value.
 
-+--------------------+----------------------------------------------------------------+
-| Partner            | Obligation                                                     |
-+====================+================================================================+
-| AXI4-Lite master   | A cfg_rst_n abandons an access in progress without a response, |
-|                    | so the master must be reset with it or must have no access in  |
-|                    | progress. After cfg_rst_n the CPU loads CTRL, ROWS and the     |
-|                    | taps again.                                                    |
-+--------------------+----------------------------------------------------------------+
-| NoC bridge         | A core_rst_n drops out_tvalid without out_tready and ends the  |
-|                    | stripe in progress without its end-of-stripe beat. The bridge  |
-|                    | must accept both.                                              |
-+--------------------+----------------------------------------------------------------+
-| ISP                | After core_rst_n the block drops every packet until one with   |
-|                    | start of stripe, and the ISP restarts at the start of a        |
-|                    | stripe.                                                        |
-+--------------------+----------------------------------------------------------------+
-| NPU                | After npu_rst_n or core_rst_n the block drops data words until |
-|                    | a header. A core_rst_n loses every map, and the NPU sends the  |
-|                    | maps of the coming frames again.                               |
-+--------------------+----------------------------------------------------------------+
-| CPU                | The coefficient stores keep their words through every reset,   |
-|                    | but hold unknown words after power-up until they are loaded.   |
-|                    | A COEF_COMMIT or COEF_READ caught by core_rst_n is answered    |
-|                    | OKAY only if it completed, so the CPU repeats one that gets    |
-|                    | SLVERR. One caught by cfg_rst_n gets no response.              |
-+--------------------+----------------------------------------------------------------+
+The effect of each reset alone, as *Psephite-SRU Interface*, section 9.3,
+specifies it, and what the SoC must do about it, are given in the next table.
 
-4. Port timing budgets
-======================
++------------+------------------------------------------------+------------------------------------------+
+| Reset      | Effect of the reset alone                      | What the SoC does                        |
++============+================================================+==========================================+
+| core_rst_n | The stripe in progress is dropped without its  | The NoC bridge accepts a stripe cut      |
+|            | end-of-stripe beat, and out_tvalid can fall    | short and a beat withdrawn. The ISP      |
+|            | without out_tready. Both map slots, the line   | restarts at the start of a stripe. The   |
+|            | buffer and the counters are cleared. ISP       | NPU sends the maps of the coming frames  |
+|            | packets are dropped until one with start of    | again.                                   |
+|            | stripe.                                        |                                          |
++------------+------------------------------------------------+------------------------------------------+
+| cfg_rst_n  | The registers return to their reset values,    | The AXI4-Lite master is reset together   |
+|            | with RUN 0. An access in progress gets no      | with the block, or has no access in      |
+|            | response. The stripe in progress runs to its   | progress. The CPU loads CTRL, ROWS and   |
+|            | end. An ISP port that was open for the next    | the taps again, and the ISP offers no    |
+|            | stripe stays open, and a start-of-stripe       | new stripe until they are loaded.        |
+|            | packet still starts that stripe, with ROWS and |                                          |
+|            | the taps at their reset values unless they     |                                          |
+|            | have been loaded again.                        |                                          |
++------------+------------------------------------------------+------------------------------------------+
+| npu_rst_n  | The map being filled is dropped and counted in | The NPU starts again with a header.      |
+|            | MAP_SHORT. Complete maps stay, and data words  |                                          |
+|            | before the next header are dropped.            |                                          |
++------------+------------------------------------------------+------------------------------------------+
 
-Every port is timed against its own clock at the block pin. The budget is the
-delay outside the block, as an input delay for inputs and an output delay for
-outputs, and the block uses the rest of the period less 21 ps of setup
-uncertainty. The minimum input and output delays are 0. The budgets and the
-block's share are given in the next table.
+The coefficient stores keep their words through the resets but hold unknown
+words after power-up, and the CPU loads them before the first stripe. A
+COEF_COMMIT or COEF_READ caught by core_rst_n is answered OKAY only if it
+completed, and the CPU repeats one that gets SLVERR.
 
-===================  ========  ========  ==========  ===========
-Interface            Clock     Period    SoC budget  Block share
-===================  ========  ========  ==========  ===========
-ISP stream           core_clk  714 ps    320 ps      373 ps
-NPU link             npu_clk   1000 ps   500 ps      479 ps
-AXI4-Lite            cfg_clk   1428 ps   570 ps      837 ps
-Output stream        core_clk  714 ps    464 ps      229 ps
-Every port, shift    each      10 ns     2.0 ns      7.979 ns
-===================  ========  ========  ==========  ===========
-
-The block assumes that a BUFx4_ASAP7_75t_L drives each input and that each
-output drives 4 fF. The clock, reset and scan pins carry no budget in the
-functional mode. ``out_tready`` reaches the block with 250 ps of the cycle left
-and loads the whole port register bank, so its budget is the block's tightest.
-The figures that sign-off measures are filled into the next table. Until then
-the table gives the placed figure with ideal clocks where one exists.
-
-=====================================================  ===========================================
-Figure                                                 Value
-=====================================================  ===========================================
-Worst slack of the out_tready path, SS                 +37.3 ps placed (run placement_gated),
-                                                       routed figure pending
-Worst slack between core_clk and cfg_clk, SS           from sign-off
-Insertion delay of core_clk at the registers, SS       from sign-off
-=====================================================  ===========================================
-
-5. Seven-layer stack
-====================
-
-The block uses only M1 to M7 of ASAP7, as the product does. Its set-up is
-derived from the kit by removing M8, M9, V7 and V8, with the layers that stand
-on M9, so the kit's DRC and LVS decks apply to it as they are. The GDS holds
-nothing on V7, M8, V8 or M9. The block routes on every layer up to M7 across
-its whole area, so the SoC cannot route over it, and every signal reaches it at
-its edges.
-
-6. Power entry
+6. Port timing
 ==============
 
+Every port is timed against its own clock. The budget is the delay outside the
+block, as an input delay for inputs and an output delay for outputs, and it
+counts from the clock pin of its clock's reference register (section 2), not
+from the clock port. It therefore assumes that the partner's registers are
+clocked at the same time as that register, with the SoC's clock tree balanced
+to the block's insertion. The block uses the rest of the period less 21 ps of
+setup uncertainty. The budgets and the block's share are given in the next
+table.
+
+=================  ========  =======  ==========  ===========
+Interface          Clock     Period   SoC budget  Block share
+=================  ========  =======  ==========  ===========
+ISP stream         core_clk  714 ps   320 ps      373 ps
+NPU link           npu_clk   1000 ps  500 ps      479 ps
+AXI4-Lite          cfg_clk   1428 ps  570 ps      837 ps
+Output stream      core_clk  714 ps   464 ps      229 ps
+Every port, shift  each      10 ns    2.0 ns      7.979 ns
+=================  ========  =======  ==========  ===========
+
+The minimum input and output delays are 0. Every port except the three clock
+pins has a buffer of its own placed at its pin, the reset and scan ports
+included, and no other cell connects to the port's net. An input therefore
+loads its driver with one buffer input, and an output is driven by one buffer.
+The block assumes that a BUFx4_ASAP7_75t_L drives each input and that each
+output drives 4 fF. The clock, reset and scan pins carry no budget in the
+functional mode. The Liberty view holds the block's side of each budget, with
+its clock insertion.
+
+Each budget assumes of the partner what the next table gives. Every partner
+launches from and captures into its own registers, with no combinational path
+through it from a block output to a block input.
+
++--------------------+--------------------------------------------------------------------------------+
+| Partner            | Assumed by the budget                                                          |
++====================+================================================================================+
+| ISP                | Launches isp_tdata, isp_tvalid, isp_tlast and isp_tuser from core_clk          |
+|                    | registers and captures isp_tready in a register, within 320 ps of the edge     |
+|                    | each way.                                                                      |
++--------------------+--------------------------------------------------------------------------------+
+| NPU                | Launches the map words and valid from npu_clk registers and captures           |
+|                    | npu_map_ready in a register, within 500 ps of the edge each way.               |
++--------------------+--------------------------------------------------------------------------------+
+| AXI4-Lite master   | Runs on cfg_clk, launches its requests from registers and captures every       |
+|                    | response in a register, within 570 ps of the edge each way.                    |
++--------------------+--------------------------------------------------------------------------------+
+| NoC bridge         | Delivers out_tready 464 ps after the edge, which is 65% of the period because  |
+|                    | the bridge sits across the camera subsystem, and captures the output stream    |
+|                    | with 464 ps of delay on its side.                                              |
++--------------------+--------------------------------------------------------------------------------+
+
+``out_tready`` loads the whole output port bank of 179 registers and leaves the
+block 229 ps, so its budget is the block's tightest. Its buffer at the pin is a
+BUFx6f_ASAP7_75t_SL and drives the tree to that bank. Its path is the worst
+setup path of the closing layout, which meets it at SS (section 1).
+
+7. Power
+========
+
+7.1 Supply pins
+---------------
+
 Power enters the block on M7. Its vertical M7 straps of VDD and VSS are its
-power pins, and they run the full core height to the north and south edges.
-Because the chip grid also ends on M7, the SoC connects by continuing its own
-M7 straps in line with the block's straps at those two edges, at the same
-positions and widths, which the block's LEF gives. Inside the block the straps
-feed horizontal M6 and vertical M5 straps and the M1 and M2 rails. The straps
-take at most 20% of the tracks on each of M4 to M7. The strap figures are
-filled from the power grid in the next table.
+supply pins, 15 of each, and run the full core height. Because the chip grid
+also ends on M7, it lands on these straps, with M7 straps of its own on the
+same centre lines that cross the die edge at the north and south ends. No other
+M7 shape of the SoC may enter the outline. A chip grid with an M7 pitch of
+21.60 um lines up with all of the block's straps. The straps are given in the
+next table, as the flow's grid settings place them.
 
-===================================  ==============
-Figure                               Value
-===================================  ==============
-M7 strap width                       from the grid
-M7 strap pitch, VDD to VDD           from the grid
-M7 strap offset from the west edge   from the grid
-===================================  ==============
+=========================================  ========================================================
+Figure                                     Value
+=========================================  ========================================================
+Layer and direction                        M7, vertical
+Width                                      0.544 um
+Gap between a VSS and the next VDD strap   0.160 um
+Pitch, VDD to VDD and VSS to VSS           21.60 um
+Offset of the first (VSS) strap's centre   4.00 um from the core's west edge
+VSS strap centres                          5.080 + 21.60k um from the die's west edge, k = 0 to 14
+VDD strap centres                          5.784 + 21.60k um from the die's west edge, k = 0 to 14
+Extent                                     y = 1.071 to 202.509 um, the core's height
+Share of the M7 tracks                     5.6% (run signoff_first)
+=========================================  ========================================================
 
-7. IR-drop share
-================
+Inside the block the M7 straps feed horizontal M6 and vertical M5 straps and
+the M1 and M2 rails, and the memories' M4 bars connect to the M5 straps.
 
-The static IR drop inside the block, from its M7 pins to every cell and macro,
-is held to 3% of the supply on each rail, the specification's limit. At the
-slow corner of 0.63 V that is 18.9 mV. It is computed with the activity of the
-``+test=workload`` run and with 1.5 mW for each 256x64 macro and 2.8 mW for
-each 256x128 macro, 44.2 mW for the 26 macros. Drops add through the hierarchy,
-so the SoC's grid must keep its own drop from the supply to the block's M7 pins
-within what the chip's budget leaves after the block's 3%. The figures that
-sign-off measures are filled into the next table.
+7.2 IR-drop share
+-----------------
 
-=================================  ====================
-Figure                             Value
-=================================  ====================
-Block power, workload activity     from sign-off
-Worst static drop, VDD             from sign-off
-Worst static drop, VSS             from sign-off
-=================================  ====================
+The specification limits the static IR drop to 3% per rail. Because the block
+is signed off as one level, the whole 3% is its share, measured from its M7
+pins to every cell and memory. The drop of the SoC's grid up to those pins is
+outside this share and adds to it. Sign-off takes every M7 pin of a rail as an
+ideal supply, so the figures hold only when the SoC feeds all 15 straps of each
+rail. The drop is computed with the activity of the testbench's
+``+test=workload`` run and with 1.5 mW for each 256x64 memory and 2.8 mW for
+each 256x128 memory, and it is given in the next table against 3% of 0.70 V.
+Run signoff_first, the source of these and the power figures, read the layout
+before the closing one.
 
-8. Scan ports
-=============
+====  ============  ===============  =============
+Rail  Limit         Measured         Run
+====  ============  ===============  =============
+VDD   3% (21.0 mV)  1.86% (13.0 mV)  signoff_first
+VSS   3% (21.0 mV)  1.66% (11.6 mV)  signoff_first
+====  ============  ===============  =============
+
+7.3 Power at the workload
+-------------------------
+
+Run signoff_first gives the power in the next table, at TT in the functional
+mode with the activity of the ``+test=workload`` run. The figures are
+estimates, because the memories' power is only what their Liberty and the
+specification state, and because the activity comes from a simulation without
+cell delays, which leaves glitch power out.
+
+=============  ========  ================================================
+Item           Power     Note
+=============  ========  ================================================
+Block          209.5 mW  total at TT
+Memories       146.0 mW  Liberty power and 44.2 mW, 22 x 1.5 + 4 x 2.8
+Registers      31.6 mW
+Clock network  18.4 mW
+Logic          13.4 mW
+Leakage        3.7 mW    part of the rows above
+=============  ========  ================================================
+
+8. Scan
+=======
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with the
-common ``scan_en``, all on the south edge. In the functional mode the SoC holds
-``scan_en`` at 0, and ``scan_out`` carries no defined value. Only the shift
-mode is timed, at 100 MHz on all three clock pins, with 2.0 ns budgets on every
-port. Each chain lies in one clock domain, as the next table shows, and shifts
-on that domain's clock pin.
+common ``scan_en``, all on the south edge. Scan flip-flops replace every
+functional flip-flop, and ``scan_en`` also opens the clock gates, which lets
+the registers behind a closed gate shift as well. Each chain lies in one clock
+domain and shifts on that domain's clock pin, as the next table shows, with the
+lengths stitched at placement (run placement_gated).
 
-========  ======  ================  ==========================
-Domain    Chains  Ports             Length (flip-flops)
-========  ======  ================  ==========================
-core_clk  14      bits 0 to 13      1,851 to 1,852
-cfg_clk   1       bit 14            517
-npu_clk   1       bit 15            608
-========  ======  ================  ==========================
+========  ======  =============================  ===================
+Domain    Chains  Ports                          Length (flip-flops)
+========  ======  =============================  ===================
+core_clk  14      scan_in[13:0], scan_out[13:0]  1,851 to 1,852
+cfg_clk   1       scan_in[14], scan_out[14]      517
+npu_clk   1       scan_in[15], scan_out[15]      608
+========  ======  =============================  ===================
 
-The lengths are those stitched at placement (run placement_gated).
+Only the shift mode is timed besides the functional mode. In it the tester
+drives all three clock pins from one source at 100 MHz with aligned rising
+edges, and the ports have the shift budget of section 6. One load of the
+longest chain takes 1,852 cycles, 18.52 us. In the functional mode the SoC
+holds ``scan_en`` at 0, and ``scan_out`` carries no defined value.
 
-9. Hand-off views
-=================
+9. Memory views
+===============
 
-The Makefile builds the hand-off views from the routed database, as the next
-table lists.
+The 22 memories of 256x64 and the 4 of 256x128 have a Liberty view at TT alone
+(0.70 V, 25 C) and a LEF abstract, and no layout. The figures in the next table
+rest on these views and are therefore estimates.
 
-========  ==========================================================================
-View      Contents
-========  ==========================================================================
-GDS       the layout on M1 to M7 with the cells and macros merged in
-LEF       abstract with the signal pins, the M7 power pins and obstructions on M1 to M7
-Liberty   timing model for each corner of the functional mode, SS and FF
-Netlist   Verilog netlist after routing, with the scan chains
-SPEF      extracted parasitics for each corner
-SDC       constraints of the functional and shift modes
-========  ==========================================================================
-
-Setup is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
-SRAM timing in these views is an estimate, because the SRAM models are typical
-only.
++--------------------------------+--------------------------------------------------------------------+
+| Figure                         | How it rests on the memory views                                   |
++================================+====================================================================+
+| Setup and hold of paths        | Every corner uses the typical view, with a derate of 10% early and |
+| through a memory, in sign-off  | late in place of the 5% of the cells.                              |
+| and in the Liberty view        |                                                                    |
++--------------------------------+--------------------------------------------------------------------+
+| Power and static IR drop       | The memories' power is what their Liberty states plus the          |
+|                                | specification's figure for each macro (section 7.2).               |
++--------------------------------+--------------------------------------------------------------------+
+| DRC and LVS                    | The memories are black boxes known by their LEF pins.              |
++--------------------------------+--------------------------------------------------------------------+
+| GDS                            | The memories are empty cells, which the SoC fills with the         |
+|                                | memories' own layout.                                              |
++--------------------------------+--------------------------------------------------------------------+

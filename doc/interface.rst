@@ -25,85 +25,108 @@ tile, and all chroma, pass through a 4-tap polyphase upscaler. Each tile is
 then cross-faded with its neighbours across their common edges. Section 8
 defines every output value bit-exactly.
 
-Every clock is used on its rising edge.
-
 2. Ports
 ========
 
-The ports are listed in the next table. A budget is the functional-mode delay
-outside the block, measured from the rising edge of the port's clock at the
-block pin, as an input delay (in) or an output delay (out). In the shift mode
-every port has 2.0 ns in and out against a 10 ns clock. Every output is driven
-from a register, gated only by its domain's reset as section 9.1 states, and
-every input goes straight into a register.
+The ports are listed in the next table. The reset column gives the value that
+an output holds while the logic behind it is in reset (section 9.1), and
+"kept" marks an output without a reset, which keeps its last value. Every
+output is driven from a register, and a ready output is also gated by the
+reset of the logic behind it. No input has a combinational path to an output.
+The edges and layers of the pins are given in *Psephite-SRU Integration
+Notes*, section 3, and their timing budgets in section 6 of that document.
 
-================  ===  =====  ============  =====  ===========
-Port              Dir  Width  Clock         Edge   Budget
-================  ===  =====  ============  =====  ===========
-core_clk          in   1                    north
-cfg_clk           in   1                    north
-npu_clk           in   1                    west
-core_rst_n        in   1      asynchronous  north  none
-cfg_rst_n         in   1      asynchronous  north  none
-npu_rst_n         in   1      asynchronous  west   none
-isp_tdata         in   64     core_clk      west   320 ps in
-isp_tvalid        in   1      core_clk      west   320 ps in
-isp_tready        out  1      core_clk      west   320 ps out
-isp_tlast         in   1      core_clk      west   320 ps in
-isp_tuser         in   10     core_clk      west   320 ps in
-npu_map_data      in   32     npu_clk       west   500 ps in
-npu_map_valid     in   1      npu_clk       west   500 ps in
-npu_map_ready     out  1      npu_clk       west   500 ps out
-axil_awaddr       in   12     cfg_clk       north  570 ps in
-axil_awvalid      in   1      cfg_clk       north  570 ps in
-axil_awready      out  1      cfg_clk       north  570 ps out
-axil_wdata        in   32     cfg_clk       north  570 ps in
-axil_wstrb        in   4      cfg_clk       north  570 ps in
-axil_wvalid       in   1      cfg_clk       north  570 ps in
-axil_wready       out  1      cfg_clk       north  570 ps out
-axil_bresp        out  2      cfg_clk       north  570 ps out
-axil_bvalid       out  1      cfg_clk       north  570 ps out
-axil_bready       in   1      cfg_clk       north  570 ps in
-axil_araddr       in   12     cfg_clk       north  570 ps in
-axil_arvalid      in   1      cfg_clk       north  570 ps in
-axil_arready      out  1      cfg_clk       north  570 ps out
-axil_rdata        out  32     cfg_clk       north  570 ps out
-axil_rresp        out  2      cfg_clk       north  570 ps out
-axil_rvalid       out  1      cfg_clk       north  570 ps out
-axil_rready       in   1      cfg_clk       north  570 ps in
-out_tdata         out  128    core_clk      east   464 ps out
-out_tkeep         out  16     core_clk      east   464 ps out
-out_tuser         out  33     core_clk      east   464 ps out
-out_tlast         out  1      core_clk      east   464 ps out
-out_tvalid        out  1      core_clk      east   464 ps out
-out_tready        in   1      core_clk      east   464 ps in
-scan_en           in   1      all           south  shift only
-scan_in           in   16     own chain     south  shift only
-scan_out          out  16     own chain     south  shift only
-================  ===  =====  ============  =====  ===========
+==============  ===  =====  ============  =========  =============================================
+Port            Dir  Width  Clock         Reset      Meaning
+==============  ===  =====  ============  =========  =============================================
+core_clk        in   1                               core clock (section 3)
+cfg_clk         in   1                               register clock, core_clk divided by 2
+npu_clk         in   1                               clock of the NPU link
+core_rst_n      in   1      asynchronous             reset of the core, active low (section 9)
+cfg_rst_n       in   1      asynchronous             reset of the registers, active low
+npu_rst_n       in   1      asynchronous             reset of the NPU link, active low
+isp_tdata       in   64     core_clk                 pixels of an input row (section 4.1)
+isp_tvalid      in   1      core_clk                 beat valid
+isp_tready      out  1      core_clk      0          beat ready (section 4.2)
+isp_tlast       in   1      core_clk                 last beat of a packet
+isp_tuser       in   10     core_clk                 packet fields, taken on the first beat
+npu_map_data    in   32     npu_clk                  map word (section 5.1)
+npu_map_valid   in   1      npu_clk                  word valid
+npu_map_ready   out  1      npu_clk       0          word ready
+axil_awaddr     in   12     cfg_clk                  write address (section 7)
+axil_awvalid    in   1      cfg_clk                  write address valid
+axil_awready    out  1      cfg_clk       0          write address ready
+axil_wdata      in   32     cfg_clk                  write data
+axil_wstrb      in   4      cfg_clk                  write strobes, 4'hF only
+axil_wvalid     in   1      cfg_clk                  write data valid
+axil_wready     out  1      cfg_clk       0          write data ready
+axil_bresp      out  2      cfg_clk       2'b00      write response, OKAY or SLVERR
+axil_bvalid     out  1      cfg_clk       0          write response valid
+axil_bready     in   1      cfg_clk                  write response ready
+axil_araddr     in   12     cfg_clk                  read address
+axil_arvalid    in   1      cfg_clk                  read address valid
+axil_arready    out  1      cfg_clk       0          read address ready
+axil_rdata      out  32     cfg_clk       0          read data
+axil_rresp      out  2      cfg_clk       2'b00      read response, OKAY or SLVERR
+axil_rvalid     out  1      cfg_clk       0          read response valid
+axil_rready     in   1      cfg_clk                  read response ready
+out_tdata       out  128    core_clk      kept       output pixels (section 6)
+out_tkeep       out  16     core_clk      kept       bytes that carry a pixel
+out_tuser       out  33     core_clk      kept       beat fields
+out_tlast       out  1      core_clk      0          end-of-stripe beat
+out_tvalid      out  1      core_clk      0          beat valid
+out_tready      in   1      core_clk                 beat ready
+scan_en         in   1      every clock              scan shift enable
+scan_in         in   16     own chain                scan chain inputs
+scan_out        out  16     own chain     undefined  scan chain outputs
+==============  ===  =====  ============  =========  =============================================
 
-The resets are active low and asynchronous to every clock (section 9). The scan
-ports serve 16 chains that are inserted after the floorplan. In the functional
-mode ``scan_en`` must be 0, ``scan_in`` is ignored and ``scan_out`` carries no
-defined value.
+The scan ports serve 16 chains that are inserted in the layout. In the
+functional mode ``scan_en`` must be 0, ``scan_in`` is ignored and ``scan_out``
+carries no defined value.
 
 3. Clocks
 =========
 
-The three clocks are listed in the next table.
+3.1 Clock pins
+--------------
 
-=========  =========  =======  ===================================================
+The block uses the rising edges of the three clocks in the next table.
+
+=========  =========  =======  ========================================================
 Clock      Frequency  Period   Relation
-=========  =========  =======  ===================================================
+=========  =========  =======  ========================================================
 core_clk   1.4 GHz    714 ps   reference for the ISP and output streams
-cfg_clk    700 MHz    1428 ps  core_clk divided by 2 outside the block
+cfg_clk    700 MHz    1428 ps  core_clk divided by 2 outside the block, each rising
+                               edge aligned with a rising edge of core_clk at the pins
 npu_clk    1.0 GHz    1000 ps  asynchronous to core_clk and cfg_clk
-=========  =========  =======  ===================================================
+=========  =========  =======  ========================================================
 
-The rising edges of cfg_clk must be aligned with rising edges of core_clk at
-the two pins. In the shift mode all three clock pins run at 10 ns. Every clock
-must run while any reset is asserted, because the resets act through the
-clocks.
+Signals pass between cfg_clk and core_clk without synchronizers, so the
+cycle counts given between the two domains are exact. Only the map FIFO
+crosses between npu_clk and core_clk (section 5.3).
+
+3.2 Lane clock gates
+--------------------
+
+Each lane clocks its datapath registers through a clock gate of its own. These
+are the window buffers, the gradient, filter, polyphase and chroma pipelines,
+the register that holds the coefficient word read from the store, and the data
+entries of the record FIFOs. The gate is closed whenever the lane is idle,
+which is when all of the following hold:
+
+* no tile waits in the lane's next-tile register or is being stepped through,
+* no cycle of a tile is left in the lane's compute pipeline,
+* no window fetch from the line buffer is outstanding,
+* the lane's coefficient store has no access in flight, whether a lookup of
+  the filter, a commit or a read-back (section 7.4).
+
+While the gate is closed, the datapath registers receive no clock edges. A
+rising edge of core_clk reaches them exactly when the lane was not idle in the
+cycle that the edge ends, or when ``scan_en`` is 1. Finished records may wait
+in the record FIFOs while the gate is closed. The lane's control registers,
+the pointers of its record FIFOs and its two coefficient memories are clocked
+by core_clk without a gate.
 
 4. ISP stream
 =============
@@ -122,15 +145,15 @@ row::
     luma 0, luma 1, chroma 0, luma 2, luma 3, chroma 1, ...
 
 Chroma row j therefore follows luma rows 2j and 2j+1, and a stripe of ROWS rows
-has 3*ROWS/2 packets. ROWS is a multiple of 8 from 32 to 1080 and is taken from
-the ROWS register when the stripe starts (section 7). The stripes of a frame
-are sent one after another. The bytes of beat w (0 to 59) of a packet are
-placed as the next table shows, with byte k in ``isp_tdata[8k+7:8k]``.
+has 3*ROWS/2 packets. ROWS is taken from the ROWS register (section 7.3) when
+the stripe starts (section 10.2). The stripes of a frame are sent one after
+another. The bytes of beat w (0 to 59) of a packet are placed as the next table
+shows, with byte k in ``isp_tdata[8k+7:8k]``.
 
 =======  =======================================================================
 Packet   Contents of beat w
 =======  =======================================================================
-luma     pixels x = 8w to 8w+7, pixel 8w+k in byte k (byte 0 leftmost)      
+luma     pixels x = 8w to 8w+7, pixel 8w+k in byte k (byte 0 leftmost)
 chroma   chroma pixels i = 4w to 4w+3, Cb of pixel 4w+k in byte 2k, Cr in 2k+1
 =======  =======================================================================
 
@@ -156,14 +179,23 @@ stripe.
 ``isp_tready`` is low in the following cases:
 
 * while the core_clk logic is in reset (section 9),
-* before the first beat of a start-of-stripe packet while CTRL.RUN is 0,
-* at a start-of-stripe packet until the previous stripe has ended, which is
-  when its end-of-stripe beat is taken at the output port,
-* while the line-buffer ring is full.
+* between stripes (after the last packet of a stripe or after a reset), until
+  the port opens as described below,
+* for three or more cycles after the last beat of each packet, while its last
+  words are written and the next packet is checked,
+* while the line-buffer ring is full,
+* from the cycle after the line buffer's write queue fills until the cycle
+  after it has room again.
 
-RUN acts only on the start of a stripe, and a stripe in progress runs to its
-end when RUN is cleared. While a start-of-stripe packet is held at the port,
-STATUS.IDLE is 0.
+Between stripes the port opens when CTRL.RUN is 1 and the previous stripe, if
+any, has ended, which is when its end-of-stripe beat has been taken at the
+output port. RUN is checked only then. The port stays open until a beat is taken, whatever
+RUN does in the meantime, so a start-of-stripe packet that arrives after RUN
+was cleared while the port was open is still taken and starts a stripe. While
+the port is closed, a start-of-stripe packet waits with ``isp_tready`` low. A
+packet without start of stripe needs no RUN, and the port opens for it so that
+it can be dropped (section 4.3). Inside a stripe RUN has no effect, and a
+stripe in progress runs to its end when RUN is cleared.
 
 4.3 Errors
 ----------
@@ -257,9 +289,9 @@ The rules are as follows.
 4. When a stripe with stripe number 0 of (S, F) starts, F becomes the last
    started frame of stream S. The block keeps one such record for each stream,
    and a core reset clears them. The map in use by the previous stripe is then
-   released without a count unless it is the map of (S, F). Every complete map
-   of stream S with a frame number other than F is released and counted in
-   MAP_DROPPED.
+   released without a count unless it is the map of (S, F). Every other
+   complete map of stream S with a frame number other than F is released and
+   counted in MAP_DROPPED.
 5. Every stripe, whatever its number, takes at its start the complete map of
    its own (S, F) if one is held. When two are held, the newer one is used.
    Otherwise the stripe runs as plain tiles and is counted in MAP_MISSES. A map
@@ -268,9 +300,14 @@ The rules are as follows.
 6. The map that a stripe takes stays in use until the next stripe starts.
 
 A late, short or foreign map therefore never stalls the ISP stream, and a map
-is never applied to a frame other than its own. A map whose last word is taken
-on the link at least 200 core_clk cycles before the first beat of a stripe is
-offered counts as complete for that stripe.
+is never applied to a frame other than its own. A map whose last word is
+taken on the link at least 200 core_clk cycles before the first beat of a
+stripe is offered counts as complete for that stripe.
+
+Frame numbers are only compared for equality, so a map of an earlier frame
+other than the last started one is taken like the map of a coming frame. It
+takes a slot by rule 3 and, once complete, is released by rule 4 at the next
+stripe 0 of its stream.
 
 6. Output stream
 ================
@@ -309,8 +346,7 @@ tiles, seams and planes interleave in any order, and a checker must accept any
 order. The one fixed rule is that a stripe ends with its end-of-stripe beat,
 after every pixel of the stripe has been sent. The next stripe starts only
 after that beat is taken (section 4.2), so the beats of two stripes never
-interleave. The end-of-stripe beat carries the values in the next table, and
-STRIPES_DONE counts the stripe when it is taken.
+interleave. The end-of-stripe beat carries the values in the next table.
 
 ==============  ==========================================
 Field           Value
@@ -337,7 +373,7 @@ addresses, with a 12-bit address. Accesses follow these rules:
 * A write needs an AW and a W handshake, which may come in either order or in
   the same cycle.
 * One write and one read may be outstanding, and a read and a write may be in
-  progress together (section 10).
+  progress together (section 10.1).
 * A write with ``axil_wstrb`` other than 4'hF gets SLVERR and changes nothing.
 * An address that is not in the register map gets SLVERR, and a read of it
   returns 0. An address whose bits 1:0 are not 0 is not in the map, and
@@ -350,73 +386,97 @@ addresses, with a 12-bit address. Accesses follow these rules:
   STATUS and the counters as well. The other registers stay accessible.
 * Unused bits read as 0 and ignore writes.
 
-The responses are OKAY (2'b00) and SLVERR (2'b10).
+The responses are OKAY (2'b00) and SLVERR (2'b10). A write changes its
+register at the cfg_clk edge at which ``axil_bvalid`` rises, and a read
+returns the value that the register holds in the cycle before
+``axil_rvalid`` rises. The valid of each response rises at the cfg_clk edge
+given in the next table, counted from the handshake named. The last row gives
+the first edge at which the next request on the same channel can be taken.
+
+=============================================  =================================  ====
+Event                                          Counted from                       Edge
+=============================================  =================================  ====
+Write, or a refused COEF_COMMIT or COEF_READ   later of its AW and W handshakes   1st
+Accepted COEF_COMMIT                           later of its AW and W handshakes   3rd
+Accepted COEF_READ                             later of its AW and W handshakes   5th
+Read                                           its AR handshake                   1st
+Next AW, W or AR handshake, at the earliest    B or R handshake before it         1st
+=============================================  =================================  ====
 
 7.2 Register map
 ----------------
 
 The registers are listed in the next table. Core-side registers are marked
-"core" in the access column. Addresses that the table does not list are
+"core" in the access column, and addresses that the table does not list are
 unmapped.
 
-============  ==============  =========  ==========  ==============================================
-Offset        Name            Access     Reset       Contents
-============  ==============  =========  ==========  ==============================================
-0x000         ID              RO         0x53525501  block identifier
-0x004         CTRL            RW         0x0         [0] RUN, new stripes may start
-0x008         ROWS            RW         0x438       [10:0] input rows per stripe (1080)
-0x00C         STATUS          RO, core   0x2         [0] BUSY, [1] IDLE
-0x010         LUMA_TAPS0      RW         0xF93C0DFE  phase-0 luma taps
-0x014         LUMA_TAPS1      RW         0xFE0D3CF9  phase-1 luma taps
-0x018         CHROMA_TAPS0    RW         0xF93C0DFE  phase-0 chroma taps
-0x01C         CHROMA_TAPS1    RW         0xFE0D3CF9  phase-1 chroma taps
-0x020-0x03C   COEF_DATA0-7    RW         0x0         staged coefficient word, 32 bits each
-0x040         COEF_ADDR       RW         0x0         [7:0] coefficient word address
-0x044         COEF_COMMIT     WO, core               commit the staged word (section 7.4)
-0x048         COEF_READ       WO, core               read lane 0's word into COEF_DATA0-7
-0x050         MAP_MISSES      RO, core   0x0         [15:0] count
-0x054         MAP_SHORT       RO, core   0x0         [15:0] count
-0x058         MAP_DROPPED     RO, core   0x0         [15:0] count
-0x05C         MAP_EXTRA       RO, core   0x0         [15:0] count
-0x060         ROW_ERRORS      RO, core   0x0         [15:0] count
-0x064         ORDER_ERRORS    RO, core   0x0         [15:0] count
-0x068         STRIPES_DONE    RO, core   0x0         [15:0] count
-============  ==============  =========  ==========  ==============================================
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| Offset     | Register     | Field    | Bits   | Access   | Reset      | Meaning                              |
++============+==============+==========+========+==========+============+======================================+
+| 0x000      | ID           | ID       | [31:0] | RO       | 0x53525501 | Block identifier.                    |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x004      | CTRL         | RUN      | [0]    | RW       | 0          | 1 lets the ISP port open for the     |
+|            |              |          |        |          |            | next stripe (section 4.2).           |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x008      | ROWS         | ROWS     | [10:0] | RW       | 0x438      | Input rows per stripe (1080 after    |
+|            |              |          |        |          |            | reset).                              |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x00C      | STATUS       | BUSY     | [0]    | RO, core | 0          | 1 from the start of a stripe until   |
+|            |              |          |        |          |            | its end-of-stripe beat is taken.     |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x00C      | STATUS       | IDLE     | [1]    | RO, core | 1          | 1 when BUSY is 0 and no              |
+|            |              |          |        |          |            | start-of-stripe packet is held at    |
+|            |              |          |        |          |            | the ISP port.                        |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x010      | LUMA_TAPS0   | t0 to t3 | [31:0] | RW       | 0xF93C0DFE | Phase-0 luma taps.                   |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x014      | LUMA_TAPS1   | t0 to t3 | [31:0] | RW       | 0xFE0D3CF9 | Phase-1 luma taps.                   |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x018      | CHROMA_TAPS0 | t0 to t3 | [31:0] | RW       | 0xF93C0DFE | Phase-0 chroma taps.                 |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x01C      | CHROMA_TAPS1 | t0 to t3 | [31:0] | RW       | 0xFE0D3CF9 | Phase-1 chroma taps.                 |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x020 + 4j | COEF_DATAj   | DATA     | [31:0] | RW       | 0x0        | Bits [32j+31:32j] of the staged      |
+|            |              |          |        |          |            | coefficient word, j = 0 to 7.        |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x040      | COEF_ADDR    | ADDR     | [7:0]  | RW       | 0x0        | Coefficient word address.            |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x044      | COEF_COMMIT  |          | [31:0] | WO, core |            | A write of any value commits the     |
+|            |              |          |        |          |            | staged word (section 7.4).           |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x048      | COEF_READ    |          | [31:0] | WO, core |            | A write of any value copies lane 0's |
+|            |              |          |        |          |            | word at COEF_ADDR into COEF_DATA0 to |
+|            |              |          |        |          |            | COEF_DATA7.                          |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x050      | MAP_MISSES   | COUNT    | [15:0] | RO, core | 0x0        | Event count (section 7.3).           |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x054      | MAP_SHORT    | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x058      | MAP_DROPPED  | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x05C      | MAP_EXTRA    | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x060      | ROW_ERRORS   | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x064      | ORDER_ERRORS | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x068      | STRIPES_DONE | COUNT    | [15:0] | RO, core | 0x0        | Event count.                         |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
 
 7.3 Fields
 ----------
 
-The fields are defined in the next table.
+A write of ROWS with any 32-bit value other than a multiple of 8 from 32 to
+1080 gets SLVERR and changes nothing. STATUS reads 0x2 after a core reset,
+unless a start-of-stripe packet is held at the ISP port.
 
-+----------------+--------------------------------------------------------------------+
-| Field          | Definition                                                         |
-+================+====================================================================+
-| CTRL.RUN       | 1 lets a start-of-stripe packet be taken. Clearing it stops no     |
-|                | stripe.                                                            |
-+----------------+--------------------------------------------------------------------+
-| ROWS           | A write of any 32-bit value other than a multiple of 8 from 32 to  |
-|                | 1080 gets SLVERR and changes nothing.                              |
-+----------------+--------------------------------------------------------------------+
-| STATUS.BUSY    | 1 from the start of a stripe until its end-of-stripe beat is       |
-|                | taken.                                                             |
-+----------------+--------------------------------------------------------------------+
-| STATUS.IDLE    | 1 when BUSY is 0 and no start-of-stripe packet is held at the ISP  |
-|                | port. STATUS reads 0x2 after a core reset unless such a packet is  |
-|                | held.                                                              |
-+----------------+--------------------------------------------------------------------+
-| Taps           | t0 in [7:0], t1 in [15:8], t2 in [23:16] and t3 in [31:24], each a |
-|                | signed 8-bit value.                                                |
-+----------------+--------------------------------------------------------------------+
-| Default taps   | Phase 0 is (-2, 13, 60, -7) and phase 1 is (-7, 60, 13, -2), for   |
-|                | luma and chroma alike. Each set sums to 64.                        |
-+----------------+--------------------------------------------------------------------+
-| COEF_DATAj     | Bits [32j+31:32j] of the staged 256-bit coefficient word.          |
-+----------------+--------------------------------------------------------------------+
-| Counters       | Bits [15:0] count events and stop at 0xFFFF. Reads do not clear    |
-|                | them, and only a core reset does.                                  |
-+----------------+--------------------------------------------------------------------+
+Each tap register holds t0 in [7:0], t1 in [15:8], t2 in [23:16] and t3 in
+[31:24], each a signed 8-bit value. The taps after reset are (-2, 13, 60, -7)
+for phase 0 and (-7, 60, 13, -2) for phase 1, for luma and chroma alike, and
+each set sums to 64.
 
-The counters count the events in the next table.
+The counters count the events in the next table. Each stops at 0xFFFF, a
+read does not clear it, and only a core reset does.
 
 ============  ================================================================
 Counter       Counts
@@ -429,9 +489,6 @@ ROW_ERRORS    packets of the wrong length
 ORDER_ERRORS  packets dropped for their order
 STRIPES_DONE  stripes whose end-of-stripe beat was taken
 ============  ================================================================
-
-ROWS and the four tap registers are taken by the core when a stripe starts, so
-a change during a stripe acts from the next one.
 
 7.4 Coefficient store
 ---------------------
@@ -451,19 +508,29 @@ Bits               Field
 
 The CPU stages a word in COEF_DATA0 to COEF_DATA7, sets COEF_ADDR, and writes
 any value to COEF_COMMIT. The commit is accepted only while CTRL.RUN is 0,
-STATUS.IDLE is 1 and the core is out of reset. The staged word is then written
-at COEF_ADDR into the store of every lane in one core_clk cycle, and the write
-gets OKAY. At any other time the commit gets SLVERR and nothing changes. The
-words that a stripe uses therefore never change inside it. A write of any value
-to COEF_READ, under the same conditions, copies the word at COEF_ADDR of lane 0
-into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. A commit takes
-about 9 core_clk cycles, so the response to either comes several cfg_clk
-cycles after the write. A reset during either is described in section 10.
+STATUS.IDLE is 1 and the core is out of reset, as checked once both the AW and
+the W handshake have been taken. The staged word is then written at COEF_ADDR
+into the store of every lane in one core_clk cycle, and the write gets OKAY. At
+any other time the commit gets SLVERR and nothing changes. The words that a
+stripe uses therefore never change inside it. A write of any value to
+COEF_READ, under the same conditions, copies the word at COEF_ADDR of lane 0
+into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. Section 7.1
+gives the response times of both, and section 10.5 a reset during either.
 
 The staged word stays in COEF_DATA0 to COEF_DATA7 after a commit, and a
 COEF_READ overwrites it. The stores have no reset, keep their contents through
 every reset, and hold unknown words after power-up until they are written.
-Because a start-of-stripe packet held at the ISP port clears IDLE, the
+
+IDLE also reads 1 while the ISP port stands open between stripes (section
+4.2), and clearing RUN does not close the port. A commit accepted then goes
+ahead even when a start-of-stripe packet is taken through the open port at the
+same time. The word is written within a few core_clk cycles, whereas the first
+tile of the new stripe reaches a lane only after ten chroma rows, more than
+1,800 cycles later, and that stripe uses the new word. The commits that follow
+get SLVERR once IDLE has fallen. A stripe that starts in the middle of a
+coefficient load therefore runs with the words committed before its start and
+the old words elsewhere. A start-of-stripe packet held at the closed port
+clears IDLE as well and refuses every commit. For both reasons the
 coefficients must be loaded before the ISP offers the next stripe.
 
 8. Output values
@@ -479,7 +546,7 @@ and columns separately. The stripe's own edge pixels are therefore repeated
 even where a neighbouring stripe exists in the frame.
 
 Band b covers input rows 16b to 16b+15, and the last band has 8 rows when ROWS
-mod 16 is 8. TR = ceil(ROWS/16) is the number of bands. Tile (b, c), with c = 0
+mod 16 is 8, which makes TR bands (section 5.2). Tile (b, c), with c = 0
 to 29, covers luma x = 16c to 16c+15, chroma i = 8c to 8c+7 and chroma j = 8b
 to 8b+7 (4 rows in an 8-row band). Its entry (roi, cls) is entry 120b +
 30*stripe + c of the map that the stripe uses, or (0, 0) when it uses none. The
@@ -586,21 +653,29 @@ npu_rst_n   npu, core        core resets its side of the map FIFO and drops the 
 ==========  ===============  =====================================================================
 
 A domain enters reset at the second or third rising edge of its clock after the
-pin falls, and leaves it at the second or third edge after the pin rises. Every
-ready output (``isp_tready``, ``npu_map_ready``, ``axil_awready``,
-``axil_wready`` and ``axil_arready``) is the AND of its register and the
-inverse of every synchronized reset of its domain. A ready therefore falls at
-the second or third edge after the pin falls, it is low in every cycle in
-which the logic behind it is in reset, it changes only at a clock edge, and no
-port takes a transfer into logic that is in reset.
-``npu_map_ready`` is also low while core_rst_n holds the npu side of the map
-FIFO in reset. The valid outputs (``out_tvalid``, ``axil_bvalid`` and
-``axil_rvalid``) are low from the first edge at which their domain is in reset.
+pin falls, and leaves it at the second or third edge after the pin rises. Each
+ready output is the AND of its register and the inverse of the synchronized
+resets of the logic behind it, as the next table shows.
+
+=====================================================  ========================
+Ready output                                           Gated by
+=====================================================  ========================
+``isp_tready``                                         core_rst_n
+``npu_map_ready``                                      npu_rst_n and core_rst_n
+``axil_awready``, ``axil_wready``, ``axil_arready``    cfg_rst_n
+=====================================================  ========================
+
+A ready therefore falls at the second or third edge after such a pin falls, it
+is low in every cycle in which the logic behind it is in reset, it changes only
+at a clock edge, and no port takes a transfer into logic that is in reset. The
+other outputs that have a reset value in section 2 take it at the next edge of
+their clock, the third or fourth after the pin falls. A beat taken on the
+output port at that edge counts as taken.
 
 9.2 Minimum length
 ------------------
 
-Every reset must be held low for at least 16 ns with all three clocks running,
+Every reset must be held low for at least 16 ns while all three clocks run,
 which is 22.4 core_clk, 11.2 cfg_clk and 16 npu_clk cycles. Resets may be
 asserted and released in any order and combination, with any overlap. The steps
 that a reset must complete are listed in the next table. The longest chain
@@ -635,16 +710,14 @@ The effect of each reset alone is given in the next table.
 |              | empty. The map FIFO is reset on both sides, and npu_map_ready is low   |
 |              | while its npu side is in reset. Words taken on the link between the    |
 |              | pin falling and the npu side entering reset are lost. The cfg          |
-|              | registers keep their values, and core-side registers get SLVERR while  |
-|              | the cfg domain sees the reset. The coefficient stores keep their       |
-|              | contents.                                                              |
+|              | registers keep their values, and core-side registers answer as section |
+|              | 7.1 states.                                                            |
 +--------------+------------------------------------------------------------------------+
 | cfg_rst_n    | The AXI4-Lite slave and every cfg register return to their reset       |
-|              | values (RUN 0, ROWS 1080, default taps, COEF_DATA0 to COEF_DATA7 and   |
-|              | COEF_ADDR 0). An access in progress is abandoned without a response.   |
+|              | values (section 7.2). An access in progress is abandoned without a     |
+|              | response.                                                              |
 |              | The core finishes the stripe in progress with the parameters that it   |
-|              | took at the stripe's start, and the next stripe waits until RUN is set |
-|              | again.                                                                 |
+|              | took at the stripe's start.                                            |
 +--------------+------------------------------------------------------------------------+
 | npu_rst_n    | npu_rx and the npu side of the map FIFO are reset, and npu_map_ready   |
 |              | falls. The core side of the FIFO is reset through its own              |
@@ -657,28 +730,28 @@ The effect of each reset alone is given in the next table.
 
 When resets overlap, the effect of each applies. With core_rst_n among them,
 the counters read 0 after the release, whatever the other resets did. All three
-resets held together for 16 ns bring every control register and every output to
-a defined value from any start state. No reset, alone or with others, writes a
-coefficient word.
+resets held together for 16 ns bring every control register and every output
+with a reset value to that value from any start state. No reset, alone or with
+others, writes a coefficient word.
 
 9.5 After release
 -----------------
 
-A domain leaves reset at the second or third edge of its clock after the pin
-rises, and each of its ready outputs rises two edges later, provided the logic
-behind it can accept. ``isp_tready`` also waits for RUN at a start-of-stripe
-packet (section 4.2). A transfer offered across the release, or in the first
-cycle after the pin rises, is held by the low ready and then taken once, no
-earlier than the fifth and no later than the twelfth edge after the pin rises.
-The first transfers after each reset are given in the next table.
+Each ready output rises two edges after its domain leaves reset (section 9.1),
+provided the logic behind it can accept. ``isp_tready`` also waits for the
+port to open between stripes (section 4.2). A transfer offered across the release, or
+in the first cycle after the pin rises, is held by the low ready and then taken
+once, no earlier than the fifth and no later than the twelfth edge after the
+pin rises. The first transfers after each reset are given in the next table.
 
 +--------------+----------------+----------------------------------------------------------+
 | Reset        | Port           | First transfer                                           |
 +==============+================+==========================================================+
 | core_rst_n   | ISP stream     | The first beat taken is treated as the first beat of a   |
 |              |                | packet. Packets are taken and dropped, each counted in   |
-|              |                | ORDER_ERRORS, until one with start of stripe, which      |
-|              |                | starts a stripe once RUN is 1.                           |
+|              |                | ORDER_ERRORS, until one with start of stripe, which is   |
+|              |                | taken once the port opens for a stripe (section 4.2) and |
+|              |                | starts that stripe.                                      |
 +--------------+----------------+----------------------------------------------------------+
 | core_rst_n   | NPU link       | Words are taken once npu_map_ready rises. Data words     |
 |              |                | before the first header are dropped without a count.     |
@@ -688,14 +761,18 @@ The first transfers after each reset are given in the next table.
 +--------------+----------------+----------------------------------------------------------+
 | core_rst_n   | AXI4-Lite      | Core-side registers answer normally from the second or   |
 |              |                | third cfg_clk edge after the pin rises. The counters     |
-|              |                | read 0, and STATUS reads 0x2 unless a start-of-stripe    |
-|              |                | packet is held.                                          |
+|              |                | and STATUS read their values after reset (section 7.3).  |
 +--------------+----------------+----------------------------------------------------------+
 | cfg_rst_n    | AXI4-Lite      | The first access after the readies rise gets a normal    |
 |              |                | response from registers at their reset values.           |
 +--------------+----------------+----------------------------------------------------------+
-| cfg_rst_n    | ISP stream     | The next start-of-stripe packet waits for RUN, which is  |
-|              |                | 0.                                                       |
+| cfg_rst_n    | ISP stream     | RUN returns to 0. An ISP port that was open between      |
+|              |                | stripes stays open, and a start-of-stripe packet that    |
+|              |                | comes next is taken and starts a stripe with ROWS and    |
+|              |                | the taps as the registers then hold them, which are      |
+|              |                | their reset values unless the CPU has written them       |
+|              |                | again. Otherwise the next start-of-stripe packet waits   |
+|              |                | until RUN is set.                                        |
 +--------------+----------------+----------------------------------------------------------+
 | npu_rst_n    | NPU link       | Words are taken once npu_map_ready rises. Data words     |
 |              |                | before the first header are dropped without a count.     |
@@ -704,86 +781,163 @@ The first transfers after each reset are given in the next table.
 10. Requests that meet
 ======================
 
-Where two requests can meet on one address or resource, the outcome is given in
-the next table, or the table states that the order is free.
+Where two requests can meet on one address or resource, the outcome is given
+below, or the order is stated to be free.
 
-+------------------------------------+--------------------------------------------------+
-| Case                               | Outcome                                          |
-+====================================+==================================================+
-| AW and W handshakes of one write,  | The order is free. The slave takes each when it  |
-| in either order or in the same     | is offered and performs the write once it holds  |
-| cycle                              | both.                                            |
-+------------------------------------+--------------------------------------------------+
-| A second write offered before the  | axil_awready and axil_wready stay low until that |
-| B handshake of the first           | handshake. A second read waits for the R         |
-|                                    | handshake in the same way.                       |
-+------------------------------------+--------------------------------------------------+
-| A read and a write in progress     | Both complete, and their order is free. A read   |
-| together                           | of the register being written returns the old or |
-|                                    | the new value. A read whose AR handshake follows |
-|                                    | the B handshake of the write returns the new     |
-|                                    | value.                                           |
-+------------------------------------+--------------------------------------------------+
-| A write of ROWS, a tap register or | The stripe keeps the values that it took at its  |
-| CTRL.RUN while a stripe runs       | start. The new values act from the next stripe   |
-|                                    | start.                                           |
-+------------------------------------+--------------------------------------------------+
-| COEF_COMMIT or COEF_READ while RUN | SLVERR, and nothing changes.                     |
-| is 1, while IDLE is 0 or while the |                                                  |
-| core is in reset, which includes   |                                                  |
-| any commit during traffic          |                                                  |
-+------------------------------------+--------------------------------------------------+
-| A start-of-stripe packet while RUN | isp_tready holds the packet until RUN is 1 and   |
-| is 0 or while the previous stripe  | the previous stripe has ended.                   |
-| has not ended                      |                                                  |
-+------------------------------------+--------------------------------------------------+
-| A header while a map is filling    | The filling map is dropped and counted in        |
-|                                    | MAP_SHORT, and the new map starts (section 5.3,  |
-|                                    | rule 1).                                         |
-+------------------------------------+--------------------------------------------------+
-| A header while both slots hold     | The map not in use by the current stripe is      |
-| complete maps                      | overwritten, or the older one when none is in    |
-|                                    | use, and counted in MAP_DROPPED (rule 3).        |
-+------------------------------------+--------------------------------------------------+
-| A header for a frame of its stream | The map is dropped with its 15*TR data words and |
-| that has already started           | counted in MAP_DROPPED (rule 2).                 |
-+------------------------------------+--------------------------------------------------+
-| A stripe starting while the map of | The stripe runs plain and is counted in          |
-| its frame is still filling         | MAP_MISSES. Later stripes of the frame use the   |
-|                                    | map once it is complete.                         |
-+------------------------------------+--------------------------------------------------+
-| Two complete maps of one frame     | The newer one is used.                           |
-+------------------------------------+--------------------------------------------------+
-| The last map word and the first    | With at least 200 core_clk cycles between them   |
-| beat of its stripe close together  | the map is used. With fewer the order is free,   |
-|                                    | and the stripe either uses the map or counts a   |
-|                                    | miss.                                            |
-+------------------------------------+--------------------------------------------------+
-| cfg_rst_n during a COEF_COMMIT or  | No response is given. A commit is carried out in |
-| COEF_READ                          | full or not at all, and which one is free. No    |
-|                                    | other word of the stores changes.                |
-+------------------------------------+--------------------------------------------------+
-| core_rst_n during a COEF_COMMIT or | A commit writes the word into every lane or into |
-| COEF_READ                          | none, and which one is free. The access gets     |
-|                                    | OKAY if the commit or read completed and SLVERR  |
-|                                    | otherwise, at the latest one cfg_clk edge after  |
-|                                    | the cfg domain sees the reset. After OKAY to a   |
-|                                    | COEF_READ, COEF_DATA0 to COEF_DATA7 hold lane    |
-|                                    | 0's word, and after SLVERR they keep the staged  |
-|                                    | word.                                            |
-+------------------------------------+--------------------------------------------------+
-| npu_rst_n during a map transfer    | The filling map is dropped and counted in        |
-|                                    | MAP_SHORT. Complete maps stay, and the receiver  |
-|                                    | waits for a header.                              |
-+------------------------------------+--------------------------------------------------+
-| core_rst_n during a map transfer   | Every map is lost and the counters clear. Words  |
-|                                    | taken before the npu side enters reset are lost, |
-|                                    | and the receiver waits for a header.             |
-+------------------------------------+--------------------------------------------------+
-| A valid held across a reset edge   | The transfer is not taken while its domain is in |
-| on any port                        | reset, and it is taken once after the ready      |
-|                                    | rises.                                           |
-+------------------------------------+--------------------------------------------------+
-| out_tready changing in every cycle | Each beat is taken exactly once, at the edge     |
-|                                    | where out_tvalid and out_tready are both high.   |
-+------------------------------------+--------------------------------------------------+
+10.1 Register accesses
+----------------------
+
+Accesses that meet on the AXI4-Lite slave or on one register end as the next
+table shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Outcome                                                        |
++======================================+================================================================+
+| The AW and W handshakes of one       | The order is free. The slave takes each when it is offered and |
+| write, in either order or in the     | performs the write once it holds both.                         |
+| same cycle                           |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| A second write offered before the B  | axil_awready and axil_wready stay low until that handshake. A  |
+| handshake of the first               | second read waits for the R handshake in the same way.         |
++--------------------------------------+----------------------------------------------------------------+
+| A read and a write of one register,  | Both complete. A read whose AR handshake is taken at the edge  |
+| in the same cycle or close together  | at which axil_bvalid rises, or later, returns the new value. A |
+|                                      | read whose AR handshake comes earlier, including one in the    |
+|                                      | same cycle as the later of the AW and W handshakes, returns    |
+|                                      | the old value. The same holds for COEF_DATA0 to COEF_DATA7 and |
+|                                      | a COEF_READ that overwrites them.                              |
++--------------------------------------+----------------------------------------------------------------+
+| A read of STATUS or a counter close  | STRIPES_DONE and STATUS show the end of a stripe from the      |
+| to an event in the core              | second core_clk edge after its end-of-stripe beat is taken.    |
+|                                      | The other counters follow their events within a few core_clk   |
+|                                      | cycles, and a read close to such an event returns the old or   |
+|                                      | the new count.                                                 |
++--------------------------------------+----------------------------------------------------------------+
+
+10.2 Stripe start and coefficients
+----------------------------------
+
+Register writes and coefficient accesses that meet a stripe end as the next
+table shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Outcome                                                        |
++======================================+================================================================+
+| A write of ROWS or a tap register    | A write whose axil_bvalid rises at or before the core_clk edge |
+| near the first beat of a stripe      | at which the stripe's first beat is taken is used by that      |
+|                                      | stripe. A write whose axil_bvalid rises at the fourth core_clk |
+|                                      | edge after that edge, or later, is used from the next stripe.  |
+|                                      | Between the two the order is free, for ROWS and for each tap   |
+|                                      | register separately.                                           |
++--------------------------------------+----------------------------------------------------------------+
+| A write of ROWS or a tap register    | The stripe keeps the values that it took at its start, and the |
+| while a stripe runs                  | new values act from the next stripe.                           |
++--------------------------------------+----------------------------------------------------------------+
+| A start-of-stripe packet at the      | isp_tready holds the packet (section 4.2).                     |
+| closed ISP port, because RUN is 0 or |                                                                |
+| the previous stripe has not ended    |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| RUN cleared while the ISP port is    | The port stays open, and a start-of-stripe packet that comes   |
+| open between stripes                 | next is taken and starts a stripe (section 4.2).               |
++--------------------------------------+----------------------------------------------------------------+
+| COEF_COMMIT or COEF_READ against a   | The access gets SLVERR while RUN is 1, while IDLE is 0 or      |
+| stripe                               | while the core is in reset, and nothing changes. An accepted   |
+|                                      | commit can meet only the start of a stripe through an open     |
+|                                      | port, and it completes before that stripe's first tile reaches |
+|                                      | a lane (section 7.4). It never meets the tiles of a stripe in  |
+|                                      | the lanes.                                                     |
++--------------------------------------+----------------------------------------------------------------+
+
+10.3 Map slots
+--------------
+
+Map words that meet other maps, stripes or reads end as the next table shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Outcome                                                        |
++======================================+================================================================+
+| A header while a map is filling      | The filling map is dropped and counted in MAP_SHORT, and the   |
+|                                      | new map starts (section 5.3, rule 1).                          |
++--------------------------------------+----------------------------------------------------------------+
+| A header while both slots hold       | The map not in use is overwritten, or the older one when none  |
+| complete maps                        | is in use, and counted in MAP_DROPPED (rule 3). The link is    |
+|                                      | not held back, because a header always finds a slot.           |
++--------------------------------------+----------------------------------------------------------------+
+| A header for the last started frame  | The map is dropped with its 15*TR data words and counted in    |
+| of its stream                        | MAP_DROPPED (rule 2).                                          |
++--------------------------------------+----------------------------------------------------------------+
+| A header for an earlier frame of its | The map is taken like the map of a coming frame (section 5.3). |
+| stream                               |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| A stripe starting while the map of   | The stripe runs plain and is counted in MAP_MISSES. Later      |
+| its frame is still filling           | stripes of the frame use the map once it is complete (rule 5). |
++--------------------------------------+----------------------------------------------------------------+
+| Two complete maps of one frame       | The newer one is used (rule 5).                                |
++--------------------------------------+----------------------------------------------------------------+
+| The last map word and the first beat | Section 5.3 gives the margin beyond which the map is used.     |
+| of its stripe close together         | Inside it the order is free, and the stripe either uses the    |
+|                                      | map or counts a miss.                                          |
++--------------------------------------+----------------------------------------------------------------+
+| Map words against a stripe start or  | The stripe start and the entry reads go first, and map words   |
+| the entry reads of the scheduler in  | wait for them in the crossing FIFO. npu_map_ready falls only   |
+| the tile map                         | when that FIFO fills.                                          |
++--------------------------------------+----------------------------------------------------------------+
+
+10.4 Output port, seams and line buffer
+---------------------------------------
+
+The output stall and the shared memories inside the block behave as the next
+table shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Outcome                                                        |
++======================================+================================================================+
+| out_tready low for any number of     | No beat is lost, repeated or changed, and the output port      |
+| cycles                               | holds its beat (section 6). The stall holds back the seam      |
+|                                      | blender and the lanes, and then the ISP port, whose isp_tready |
+|                                      | stays low once the line-buffer ring is full. The NPU link and  |
+|                                      | AXI4-Lite carry on, and a COEF_COMMIT or COEF_READ gets SLVERR |
+|                                      | because BUSY stays 1. The block has no time-out.               |
++--------------------------------------+----------------------------------------------------------------+
+| out_tready changing in every cycle   | Each beat is taken exactly once, at the edge where out_tvalid  |
+|                                      | and out_tready are both high.                                  |
++--------------------------------------+----------------------------------------------------------------+
+| The two tiles of a seam, or the four | Either order gives the values of section 8.4. Only the order   |
+| tiles of a corner, finishing in      | of the beats changes, and that order is free (section 6).      |
+| either order                         |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| An ISP row write and a lane read on  | The read goes first and the write waits in a queue, and        |
+| one line-buffer memory               | isp_tready can fall for a few cycles. No value changes.        |
++--------------------------------------+----------------------------------------------------------------+
+| Window reads of two lanes            | The lanes take turns of one cycle each on the line buffer, so  |
+|                                      | their reads never meet.                                        |
++--------------------------------------+----------------------------------------------------------------+
+
+10.5 Resets during transfers
+----------------------------
+
+A reset that meets a transfer in progress ends it as the next table shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Outcome                                                        |
++======================================+================================================================+
+| cfg_rst_n during a COEF_COMMIT or    | The access gets no response (section 9.3). A commit is carried |
+| COEF_READ                            | out in full or not at all, and which one is free. No other     |
+|                                      | word of the stores changes.                                    |
++--------------------------------------+----------------------------------------------------------------+
+| core_rst_n during a COEF_COMMIT or   | A commit writes the word into every lane or into none, and     |
+| COEF_READ                            | which one is free. The access gets OKAY if the commit or read  |
+|                                      | completed and SLVERR otherwise, at the latest one cfg_clk edge |
+|                                      | after the cfg domain sees the reset. After OKAY to a           |
+|                                      | COEF_READ, COEF_DATA0 to COEF_DATA7 hold lane 0's word, and    |
+|                                      | after SLVERR they keep the staged word.                        |
++--------------------------------------+----------------------------------------------------------------+
+| npu_rst_n during a map transfer      | The map being filled is dropped, and the maps already complete |
+|                                      | stay (section 9.3).                                            |
++--------------------------------------+----------------------------------------------------------------+
+| core_rst_n during a map transfer     | Every map is lost, including words taken on the link before    |
+|                                      | the npu side enters reset (section 9.3).                       |
++--------------------------------------+----------------------------------------------------------------+
+| A valid held across a reset edge on  | The transfer is not taken while its domain is in reset, and it |
+| any port                             | is taken once after the ready rises.                           |
++--------------------------------------+----------------------------------------------------------------+

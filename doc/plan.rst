@@ -15,7 +15,7 @@ their edges and leave as 128-bit beats for the NoC bridge.
 
 The block is built in ASAP7 on a seven-layer stack (M1 to M7) and closed at 1.4
 GHz. It is implemented flat as one level, ``sru``, whose top module is
-``sru_top``, with two lanes, 99,804 synthesized cells (run synthesis_size) and
+``sru_top``, with two lanes, 100,506 synthesized cells (run signoff_first) and
 26 SRAM macros. What is seen at its ports and registers, including the
 bit-exact algorithm, is specified in *Psephite-SRU Interface*. This document
 gives the structure that implements it, with its floorplan and clocking.
@@ -198,28 +198,50 @@ N``, and the specification's limit for that figure is 2.85. It measured
 184,320 luma pixels in 64,512 cycles, 2.857 pixels a cycle, which is the
 figure derived above for two lanes (run bench_workload).
 
+The requirements estimated the block at 80,000 cells and its registers at
+11,800. The design synthesizes to 100,506 cells at two lanes, with 27,042
+registers, so the estimate is corrected to these figures. The registers are
+where the estimate fell short, as the next table shows by unit for both lanes
+together. The seam blender keeps the edge rows and columns of every tile of a
+band and a beat queue, each lane keeps a record FIFO of finished output
+records and a five-row window, and these three alone hold 14,837 registers.
+The rest of the difference is gates that those registers need for loading and
+selection.
+
+======================================  =========
+Unit (both lanes where per lane)        Registers
+======================================  =========
+Seam blender (edge rows, beat queue)    5,765
+Lane output record FIFOs                4,822
+Lane windows                            4,250
+Lane polyphase upscalers                2,480
+Line buffer                             1,507
+Lane filters                            1,440
+Lane chroma paths                       1,300
+Other units                             5,478
+Total                                   27,042
+======================================  =========
+
 The first synthesis counted cells for LANES of 1, 2 and 3 (run
 synthesis_size), as the next table shows. One lane cannot meet the throughput,
-and three lanes are far over the size limit, so LANES is 2. The specification's
-ceiling is 160,000 cells, but the synthesis report fails above 110,000, because
-the sign-off run fits the build machine only up to about that many in one
-level. Two lanes first gave 113,814 cells. Synthesis now turns every enable of
-64 bits or more into a clock gate, about 180 gates besides the two lane gates,
-which removes the hold multiplexers of those registers. Two lanes then give
-99,804 cells. No logic was added or removed to reach a number.
+and three lanes are far over the size limit, so LANES is 2. The synthesis
+report fails above 110,000 cells, because the sign-off run fits the build
+machine only up to about that many in one level. Two lanes first gave 113,814
+cells. Synthesis now turns every enable of 64 bits or more into a clock gate,
+about 180 gates besides the two lane gates, which removes the hold
+multiplexers of those registers. Two lanes then gave 99,804 cells, and 100,506
+once the output port bank was kept off the clock gates, because it loads on
+the raw out_tready, which arrives too late for a gate's enable. No logic was added or
+removed to reach a number.
 
 =====  ==========================  =========  ====================================
 Lanes  Cells                       Registers  Result
 =====  ==========================  =========  ====================================
 1      76,332, before gating       18,538     under the size limit, too slow
 2      113,814, before gating      27,042     over the size limit
-2      99,804, with gating         27,042     under the size limit
+2      100,506, with gating        27,042     under the size limit
 3      151,631, before gating      35,548     over the size limit
 =====  ==========================  =========  ====================================
-
-The registers number 27,042 at two lanes, against 11,800 estimated before the
-RTL was written. The record FIFOs, the beat queue and the window registers are
-among those with enables of 64 bits or more, and clock gates now hold them.
 
 5. Line buffers
 ===============
@@ -416,7 +438,7 @@ run placement_gated with the netlist of run synthesis_size.
 =================================  ============================  ======================================
 Item                               Value                         Derivation
 =================================  ============================  ======================================
-Cells, synthesized                 99,804                        LANES = 2, run synthesis_size
+Cells, synthesized                 100,506                       LANES = 2, run signoff_first
 Cells, synthesis report limit      110,000                       fails above it
 Cells, locked ceiling              160,000                       the specification's
 Registers                          27,042                        run synthesis_size
@@ -709,8 +731,8 @@ which adds about 180 gates to the clock trees besides the two lane gates.
 ======================
 
 Cells come from the LVT and SLVT libraries. SLVT cells are at most 32% of all
-cells, the specification's limit, and LVT is unrestricted. SLVT takes 6,779 of
-the 99,804 synthesized cells (run synthesis_size) and 8,699 of the 107,725
+cells, the specification's limit, and LVT is unrestricted. SLVT takes 7,428 of
+the 100,506 synthesized cells (run signoff_first) and 8,699 of the 107,725
 placed cells, 8.1% (run placement_gated). Figures that depend on SRAM timing
 are estimates, because the SRAM models are typical only.
 
