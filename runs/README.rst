@@ -20,7 +20,21 @@ clock_tree                 clock tree   +5.3      0.0       +6.1    --          
 first_routes               route        +12.5     0.0       +1.0    3           23     22,786
 first_routes               ECO          +12.4     0.0       +10.4   --          23     23,118
 signoff_first              sign-off     -12.7     -1,033    +9.9    --          0      21,516
+closure_out_tready, trial  ECO          -1.7      -4.4      +0.6    --          0      22,215
+closure_out_tready         placement    +9.6      0.0       --      14          --     18,583
+closure_out_tready         clock tree   +3.9      0.0       +10.0   --          --     21,059
+closure_out_tready         route        +12.4     0.0       -43.2   --          0      21,522
+closure_out_tready         ECO          +9.8      0.0       +10.7   --          0      22,100
+signoff_closure            sign-off     +9.6      0.0       +10.6   --          0      21,803
 =========================  ===========  ========  ========  ======  ==========  =====  ============
+
+The trial of run closure_out_tready, with the tree builder's own choice of
+LVT buffers and one delay buffer per leaf, missed on the map FIFO to tile map
+path and broke the port-register limit, and is described in that run's
+record. The route stage's hold of that run is repaired by the ECO stage,
+which follows it in the same flow. Run signoff_closure is the whole sign-off
+run on the closing layout, which wrote ``runs/signoff.csv`` (the sign-off
+command's record file, which only that command writes).
 
 Run signoff_first is the whole sign-off run on the ECO database of the
 project's own flow, after the floorplan fixes that run first_routes called
