@@ -23,9 +23,9 @@ Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 The closing layout, made in run closure_out_tready, meets setup at SS. Its
 worst setup slack in the flow's ECO stage is +9.8 ps, on the ``out_tready``
 path (section 6), and the sign-off slack check on that layout gives +9.6 ps for
-setup and +10.6 ps for hold (run closure_out_tready). No miss is pending. The
-block counts as signed off once a whole sign-off run on this layout passes, and
-the power and IR-drop figures of section 7 will then be taken from that run.
+setup and +10.6 ps for hold (run closure_out_tready). The whole sign-off run
+on this layout passed every check (run signoff_closure), and the power and
+IR-drop figures of section 7 come from it.
 
 2. Hand-off views
 =================
@@ -156,8 +156,8 @@ edge of core_clk, and which of each two core_clk edges it meets does not
 matter. The block times the paths between the two clocks as single-cycle paths
 of related clocks, with 21 ps of setup and 8 ps of hold uncertainty, and delays
 its cfg_clk tree to core_clk's insertion at the registers that cross. At SS
-cfg_clk arrives there 2.2 ps before core_clk, with 15.5 ps of skew between two
-of them at worst (run first_routes).
+cfg_clk arrives there 5.6 ps after core_clk on average, with 14.0 ps of skew
+between two of them at worst (run closure_out_tready).
 
 Skew between the core_clk and cfg_clk pins adds directly to the crossing paths.
 The closing layout meets hold in every path (section 1), but the crossing
@@ -296,7 +296,7 @@ Offset of the first (VSS) strap's centre   4.00 um from the core's west edge
 VSS strap centres                          5.080 + 21.60k um from the die's west edge, k = 0 to 14
 VDD strap centres                          5.784 + 21.60k um from the die's west edge, k = 0 to 14
 Extent                                     y = 1.071 to 202.509 um, the core's height
-Share of the M7 tracks                     5.6% (run signoff_first)
+Share of the M7 tracks                     5.6% (run closure_out_tready)
 =========================================  ========================================================
 
 Inside the block the M7 straps feed horizontal M6 and vertical M5 straps and
@@ -313,20 +313,19 @@ ideal supply, so the figures hold only when the SoC feeds all 15 straps of each
 rail. The drop is computed with the activity of the testbench's
 ``+test=workload`` run and with 1.5 mW for each 256x64 memory and 2.8 mW for
 each 256x128 memory, and it is given in the next table against 3% of 0.70 V.
-Run signoff_first, the source of these and the power figures, read the layout
-before the closing one.
+Run signoff_closure is the source of these and the power figures.
 
 ====  ============  ===============  =============
 Rail  Limit         Measured         Run
 ====  ============  ===============  =============
-VDD   3% (21.0 mV)  1.86% (13.0 mV)  signoff_first
-VSS   3% (21.0 mV)  1.66% (11.6 mV)  signoff_first
+VDD   3% (21.0 mV)  1.61% (11.3 mV)  signoff_closure
+VSS   3% (21.0 mV)  1.58% (11.1 mV)  signoff_closure
 ====  ============  ===============  =============
 
 7.3 Power at the workload
 -------------------------
 
-Run signoff_first gives the power in the next table, at TT in the functional
+Run signoff_closure gives the power in the next table, at TT in the functional
 mode with the activity of the ``+test=workload`` run. The figures are
 estimates, because the memories' power is only what their Liberty and the
 specification state, and because the activity comes from a simulation without
@@ -335,12 +334,12 @@ cell delays, which leaves glitch power out.
 =============  ========  ================================================
 Item           Power     Note
 =============  ========  ================================================
-Block          209.5 mW  total at TT
-Memories       146.0 mW  Liberty power and 44.2 mW, 22 x 1.5 + 4 x 2.8
+Block          211.9 mW  total at TT
+Memories       145.8 mW  Liberty power and 44.2 mW, 22 x 1.5 + 4 x 2.8
 Registers      31.6 mW
-Clock network  18.4 mW
-Logic          13.4 mW
-Leakage        3.7 mW    part of the rows above
+Clock network  21.0 mW
+Logic          13.5 mW
+Leakage        3.8 mW    part of the rows above
 =============  ========  ================================================
 
 8. Scan
@@ -351,7 +350,7 @@ common ``scan_en``, all on the south edge. Scan flip-flops replace every
 functional flip-flop, and ``scan_en`` also opens the clock gates, which lets
 the registers behind a closed gate shift as well. Each chain lies in one clock
 domain and shifts on that domain's clock pin, as the next table shows, with the
-lengths stitched at placement (run placement_gated).
+lengths stitched at placement (run closure_out_tready).
 
 ========  ======  =============================  ===================
 Domain    Chains  Ports                          Length (flip-flops)
