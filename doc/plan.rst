@@ -743,7 +743,7 @@ of the two small domains. The chains are divided by flip-flop count to give
 every chain about the same length within its domain, as the next table shows
 (run placement_gated). No chain mixes domains or ends on the first stage of a
 synchronizer. ``scan_en`` gets a buffer tree and also drives the test enable
-of the two lane clock gates.
+of every clock gate, the two lane gates and those that synthesis inferred.
 
 ========  ===========  ==================================  ===================
 Domain    Chains       Scan ports                          Length
