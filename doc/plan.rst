@@ -59,7 +59,9 @@ low or ``out_tready`` is high, on the raw ``out_tready``. With a registered
 ready a beat would be sent twice when ready rises and lost when it falls,
 because the change would be seen one cycle late. ``out_tready`` arrives with
 250 ps left in the cycle (229 ps after setup uncertainty). The bank therefore
-sits at the east pins behind a balanced buffer tree. A two-entry skid buffer in
+stands in one column at the east pins, around ``out_tready``'s pin, and is
+clocked about 20 ps after the mean clock arrival of core_clk's registers
+(section 13). A two-entry skid buffer in
 front of the bank gives the seam blender's beat queue a registered ready. The
 packer has no other buffer. The skid buffer computes both of its possible next
 counts from registers, and the late ready only selects between them. With an
@@ -610,9 +612,10 @@ total                                                                        436
 =====  ====================================================================  ====
 
 core_clk enters at the middle of the north edge, with cfg_clk beside it at
-51.5% of the edge. The output stream's pins spread from 5% to 95% of the east
-edge, in front of the port register bank. The pin placer sets the place of
-each pin within its span, so the place of ``out_tready`` is not fixed.
+51.5% of the edge. ``out_tready`` is placed first, at the middle of the east edge, and the
+other output stream pins take the span from 35% to 65% of that edge around it,
+so that the port register bank stands in one short column beside them. Every
+port but the three clocks has a buffer of its own at its pin.
 
 11. Layers and tracks
 =====================
@@ -725,7 +728,13 @@ is delayed to core_clk's insertion delay at the registers that cross. npu_clk
 enters on the west edge with its interface and serves npu_rx and the write side
 of the map FIFO. Each lane's datapath has its own clock gate (section 6).
 Synthesis turns every register enable of 64 bits or more into a clock gate,
-which adds about 180 gates to the clock trees besides the two lane gates.
+which adds about 180 gates to the clock trees besides the two lane gates. The
+trees are built from SLVT buffers, which keep core_clk's mean latency at SS
+near 256 ps. The packer's registers then get small buffers in front of their
+leaves, one for every 12 registers, until they are clocked about 20 ps after
+that mean. ``out_tready``'s budget counts from the mean, so the bank gains that
+time, and no leaf goes past 30 ps, within the specification's port-register
+limit of 35.7 ps (run closure_out_tready).
 
 14. Cells, Vt and scan
 ======================
@@ -733,7 +742,8 @@ which adds about 180 gates to the clock trees besides the two lane gates.
 Cells come from the LVT and SLVT libraries. SLVT cells are at most 32% of all
 cells, the specification's limit, and LVT is unrestricted. SLVT takes 7,428 of
 the 100,506 synthesized cells (run signoff_first) and 8,699 of the 107,725
-placed cells, 8.1% (run placement_gated). Figures that depend on SRAM timing
+placed cells, 8.1% (run placement_gated). After the ECO stage of the closing
+layout SLVT takes 11.3% of the cells (run closure_out_tready). Figures that depend on SRAM timing
 are estimates, because the SRAM models are typical only.
 
 Scan flip-flops replace every functional flip-flop after the floorplan, and the
