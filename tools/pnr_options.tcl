@@ -7,12 +7,12 @@
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
 # bound covers the tree's own skew and its reserve for routing.
 #
-# Synthesis gates banks of up to 64 registers, the port register bank behind
-# out_tready among them. One gate for a bank sits a level above the bank's
-# leaves and takes its clock about 100 ps before the registers, which left the
-# out_tready path to the gate's enable 15 ps short. Copies of the gates beside
-# their leaves take the clock later (-15.5 ps became +0.6 ps at SS).
-set cts_options {-max_skew 25 -clone_clock_gates}
+# Clock gates are not copied beside their leaves. With the SLVT tree, copies of
+# the gates (-clone_clock_gates) left eqcheck without an answer after 30
+# minutes, because it could no longer pair the registers, while the same tree
+# without copies was proved in about a minute. The copies once served the
+# output port bank, which synthesis no longer gates.
+set cts_options {-max_skew 25}
 
 # Repairs keep the buffer on every port, which the electrical sign-off check
 # asks for, instead of removing those that do not pay for themselves.
