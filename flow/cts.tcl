@@ -150,12 +150,13 @@ puts "cts: $inserted delay buffers on cfg_clk, [format %.1f $gap] ps left to cor
 # out_tready arrives 464 ps after the registers' mean clock arrival and selects
 # every register of the output bank. The packer's registers, the skid buffer's
 # among them, get leaf buffers of their own until they are clocked about
-# bank_skew after the mean, within the port registers' limit of 35.7 ps (5% of
-# the period). The skid buffer moves with the bank, so that hold between the
+# bank_skew after the mean. No leaf goes past bank_limit, which keeps the
+# port registers within the specification's limit of 35.7 ps (5% of the
+# period). The skid buffer moves with the bank, so that hold between the
 # two needs no delay cells, which would sit on the out_tready path at the
 # bank's inputs. The paths from the bank to the out_* pins have time to spare.
-set bank_skew  18.0
-set bank_limit 30.0
+set bank_skew  22.0
+set bank_limit 32.0
 set bank_cell  BUFx2_ASAP7_75t_SL
 set bank_group 12
 set bank_pins  {}
