@@ -730,11 +730,13 @@ of the map FIFO. Each lane's datapath has its own clock gate (section 6).
 Synthesis turns every register enable of 64 bits or more into a clock gate,
 which adds about 180 gates to the clock trees besides the two lane gates. The
 trees are built from SLVT buffers, which keep core_clk's mean latency at SS
-near 256 ps. The packer's registers then get small buffers in front of their
+near 250 ps. The packer's registers then get small buffers in front of their
 leaves, one for every 12 registers, until they are clocked about 20 ps after
 that mean. ``out_tready``'s budget counts from the mean, so the bank gains that
-time, and no leaf goes past 30 ps, within the specification's port-register
-limit of 35.7 ps (run closure_out_tready).
+time, and no leaf is aimed past 32 ps, within the specification's
+port-register limit of 35.7 ps (run closure_out_tready). Clock gates are not
+copied beside the leaves, because the copies left the equivalence proof
+without an answer.
 
 14. Cells, Vt and scan
 ======================

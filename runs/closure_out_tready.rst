@@ -149,3 +149,56 @@ the longer tree. Both were fixed as described above before this run.
 
 The slack, electrical and clocks checks were run alone on this layout. The
 whole sign-off run on it is recorded in run signoff_closure.
+
+5. Equivalence of the closing layout, and the tree without gate copies
+----------------------------------------------------------------------
+
+The test target's equivalence proof of this layout against the source did
+not decide within its 1,800 s budget, where the first layout had been proved
+in 36 s. The checker could not pair the registers.
+
+::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+   diagnosis: 9473 registers have no partner
+
+The sign-off command's own equivalence check of the routed netlist against
+the synthesized one passed on the same layout, so the netlist is not in
+doubt, but the project's proof must pass. Netlists written at each step of
+the flow located the cause, as the next table shows.
+
+=====================================================  =======================
+Netlist                                                Proof
+=====================================================  =======================
+Placement (port buffers in)                            proved in under a minute
+Clock tree, SLVT buffers, gate copies                  no answer
+Same, with the packer's delay buffers taken out        no answer
+Clock tree, SLVT buffers, no gate copies               proved
+Clock tree, the builder's own buffers, gate copies     proved
+=====================================================  =======================
+
+The gate copies that the tree builder makes beside the leaves were the one
+option left from the first layout, where they served the output port bank's
+clock gate. Synthesis no longer gates that bank, so the copies were dropped.
+Without them the tree lost a few ps on ``out_tready`` (ECO setup +0.3 ps with
+the packer at 18 ps after the mean), so the packer's target went to 22 ps and
+its leaf limit to 32 ps. That layout, the closing one, was proved equal to the
+source in about a minute.
+
+==================================  ==============  ==============  ==============
+Figure                              Gate copies     No copies,      No copies,
+                                    (above)         18 / 30 ps      22 / 32 ps
+==================================  ==============  ==============  ==============
+Clock gates in the netlist          1,067           177             177
+Setup slack, func SS, flow ECO      +9.8 ps         +0.3 ps         +3.1 ps
+Hold slack, func FF, flow ECO       +10.7 ps        +11.8 ps        +11.8 ps
+Port-register skew, SS, flow        22.0 ps         22.3 ps         21.8 ps
+Cells after ECO                     153,167         151,578         150,118
+Equivalence proof                   no answer       proved          proved
+==================================  ==============  ==============  ==============
+
+The latest of the packer's leaves came 33.7 ps after the mean in the last
+column, over the 32 ps aimed at, because the first round takes the buffer's
+delay as 25 ps and it was 34 ps on one leaf. The port registers' worst skew
+stayed at 21.8 ps in the flow. The whole sign-off run on the closing layout
+is recorded in run signoff_release.

@@ -49,8 +49,12 @@ this machine and ended in SIGNOFF PASS, as its lines show.
    SIGNOFF PASS sru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check wrote the run's main figures to ``runs/signoff.csv`` and
-compared nothing, because the file did not exist before this run. Every later
-whole run compares against it.
+compared nothing, because the file did not exist before this run.
+
+This layout was then replaced. The project's own equivalence proof could not
+decide it, because of the copies of the clock gates that its tree held (run
+closure_out_tready, section 5). The closing layout, built without them, has
+its whole run in run signoff_release, and its figures replace these.
 
 2. Figures
 ----------
