@@ -26,6 +26,10 @@ closure_out_tready         clock tree   +3.9      0.0       +10.0   --          
 closure_out_tready         route        +12.4     0.0       -43.2   --          0      21,522
 closure_out_tready         ECO          +9.8      0.0       +10.7   --          0      22,100
 signoff_closure            sign-off     +9.6      0.0       +10.6   --          0      21,803
+closure_out_tready, 18/30  ECO          +0.3      0.0       +11.8   --          0      21,823
+closure_out_tready, final  clock tree   +3.1      0.0       +9.8    --          --     20,741
+closure_out_tready, final  route        +3.5      0.0       -37.8   --          0      21,130
+closure_out_tready, final  ECO          +3.1      0.0       +11.8   --          0      21,683
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -33,8 +37,12 @@ LVT buffers and one delay buffer per leaf, missed on the map FIFO to tile map
 path and broke the port-register limit, and is described in that run's
 record. The route stage's hold of that run is repaired by the ECO stage,
 which follows it in the same flow. Run signoff_closure is the whole sign-off
-run on the closing layout, which wrote ``runs/signoff.csv`` (the sign-off
-command's record file, which only that command writes).
+run on the layout with copies of the clock gates, which the project's
+equivalence proof could not decide. The rows marked 18/30 and final are the
+layouts without those copies, with the packer clocked 18 or 22 ps after the
+mean and no leaf aimed past 30 or 32 ps. The final one is the closing layout,
+and its placement is the one of the row above. ``runs/signoff.csv`` is the
+sign-off command's record file, which only that command writes.
 
 Run signoff_first is the whole sign-off run on the ECO database of the
 project's own flow, after the floorplan fixes that run first_routes called
