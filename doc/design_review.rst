@@ -94,10 +94,10 @@ leaves a case unchecked.
 |      |                                    |          |                                      | ``make check`` and seen to fail on |
 |      |                                    |          |                                      | bad inputs by ``make check-fails`` |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
-| R10  | The flow through detailed routing  | medium   | No change. The router is reported to | the CI time that each CI run       |
-|      | of about 94,000 cells was          |          | take 80,000 cells to GDS in about    | prints, with any flow past 30      |
-|      | estimated at 85 to 160 minutes,    |          | three minutes on the build machine,  | minutes written down in runs/ with |
-|      | against the 30-minute aim of CI.   |          | so the estimate does not hold.       | its cause                          |
+| R10  | The flow through detailed routing  | medium   | No change. The router is reported to | the test target on a clean clone:  |
+|      | of about 94,000 cells was          |          | take 80,000 cells to GDS in about    | 1,388 s, within the 30-minute aim  |
+|      | estimated at 85 to 160 minutes,    |          | three minutes on the build machine,  | (runs README, section 2)           |
+|      | against the 30-minute aim of CI.   |          | so the estimate does not hold.       |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R11  | The locked ceiling of 160,000      | medium   | The synthesis report fails above     | synthesis size check, seen to fail |
 |      | cells let synthesis grow far past  |          | 110,000 synthesized cells. The       | on a lowered bound, and 100,506    |

@@ -57,9 +57,15 @@ figures applies to them.
 2. Continuous integration
 -------------------------
 
-The test target ran on a clean clone of commit 2af1652 with an empty build
-folder and an empty home folder, from the model's tests through the ECO
-stage, the GDS, the final layout's checks and the equivalence proof, each
-check also on its bad input. It passed in 1,422 s (23.7 minutes), within the
-30-minute aim. An earlier run that stopped after placement and the early
-sign-off took 527 s.
+The test target ran on a clean clone of commit 34c07ef with an empty build
+folder and an empty home folder, as the first part of ``make signoff``: the
+model's tests, the unit benches, the bench with coverage and mutants, every
+bench run from random start states, the flow through the ECO stage, the GDS,
+the final layout's own checks and the equivalence proof, each check also on
+its bad input. It passed in 1,388 s (23.1 minutes), within the 30-minute aim.
+The same target on commit 2af1652 took 1,422 s. The random-start runs were
+added since, and the equivalence proof now takes about a minute and a half.
+
+An earlier clean run of commit ca7a9bc, with copies of the clock gates in the
+tree, stopped in the equivalence proof after its 1,800 s budget without an
+answer, and took 2,439 s in all (run closure_out_tready, section 5).
