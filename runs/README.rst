@@ -64,7 +64,8 @@ bench run from random start states, the flow through the ECO stage, the GDS,
 the final layout's own checks and the equivalence proof, each check also on
 its bad input. It passed in 1,388 s (23.1 minutes), within the 30-minute aim.
 The same target on commit 2af1652 took 1,422 s. The random-start runs were
-added since, and the equivalence proof now takes about a minute and a half.
+added since. The equivalence proof took 30 s, and its rejection of the
+one-gate mutant 232 s.
 
 An earlier clean run of commit ca7a9bc, with copies of the clock gates in the
 tree, stopped in the equivalence proof after its 1,800 s budget without an
