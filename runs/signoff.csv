@@ -3,17 +3,17 @@ sru,bench_cycles,110555
 sru,bench_luma_px_per_cycle,2.857
 sru,bench_steady_end_ns,74482.3
 sru,bench_steady_start_ns,28420.8
-sru,cell_area_um2,21803.2
+sru,cell_area_um2,21385.7
 sru,core_area_um2,64966.4
 sru,core_aspect_ratio,1.60134
 sru,die_area_um2,66102.8
 sru,excepted_endpoints,140
 sru,exceptions,9
-sru,hold_slack_ns,0.010586
+sru,hold_slack_ns,0.010558
 sru,max_delays_ns,0.714
 sru,period_ns,0.714
-sru,power_mw,211.928
-sru,setup_slack_ns,0.009584
+sru,power_mw,207.734
+sru,setup_slack_ns,0.003855
 sru,synth_cells,100480
-sru,timed_endpoints,141909
-sru,wire_length_um,1.03542e+06
+sru,timed_endpoints,139239
+sru,wire_length_um,1.01769e+06
