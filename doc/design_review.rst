@@ -14,7 +14,7 @@ the fix now in *Psephite-SRU Plan* and *Psephite-SRU Interface* or the reason
 for none, and what covers it. That is a run of the top-level testbench
 (``+test=NAME``), a unit bench in ``tests/unit``, a check, or a layout run
 whose record is kept with the runs. The layout figures named here come from the
-whole sign-off run on the closing layout (run signoff_closure) unless a row
+whole sign-off runs on the closing layout (run signoff_release) unless a row
 names another run. High marks a fault that
 breaks function, throughput or sign-off, and medium one that costs margin or
 leaves a case unchecked.
@@ -23,11 +23,11 @@ leaves a case unchecked.
 | ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
 +======+====================================+==========+======================================+====================================+
 | R1   | out_tready was registered at the   | high     | The port register bank (179          | +test=backpressure, unit bench     |
-|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | packer_tb; setup met at SS by +9.6 |
+|      | port. A beat shown in cycle k is   |          | flip-flops) loads on the raw         | packer_tb; setup met at SS by +3.9 |
 |      | taken at edge k, but a registered  |          | out_tready and stands in one column  | ps on the out_tready path after    |
 |      | ready is seen only at k+1, so a    |          | at the middle of the east pins, with | the closure (runs                  |
 |      | beat is sent twice when ready      |          | out_tready at their centre, clocked  | closure_out_tready and             |
-|      | rises and lost when it falls.      |          | about 20 ps after the mean. A        | signoff_closure)                   |
+|      | rises and lost when it falls.      |          | about 20 ps after the mean. A        | signoff_release)                   |
 |      |                                    |          | two-entry skid buffer gives the      |                                    |
 |      |                                    |          | packer a registered ready, and the   |                                    |
 |      |                                    |          | late ready only selects its next     |                                    |
@@ -82,7 +82,7 @@ leaves a case unchecked.
 |      | and M6, but M5 is vertical. M6     |          | the window buses leave it north and  | edges over (run                    |
 |      | alone over the coefficient columns |          | south on M5 and M7. Since R15 the    | closure_out_tready); routed with   |
 |      | gave 1,575 usable tracks against   |          | half 1 coefficient pins and the      | no router marker, no open and no   |
-|      | 1,664 bus bits.                    |          | beats cross the half 0 coefficient   | short (run signoff_closure)        |
+|      | 1,664 bus bits.                    |          | beats cross the half 0 coefficient   | short (run signoff_release)        |
 |      |                                    |          | column on M6. The plan keeps a track |                                    |
 |      |                                    |          | table for every layer and checks the |                                    |
 |      |                                    |          | main buses against it.               |                                    |
@@ -103,7 +103,7 @@ leaves a case unchecked.
 |      | cells let synthesis grow far past  |          | 110,000 synthesized cells. The       | on a lowered bound, and 100,506    |
 |      | the 110,000 cells that the         |          | locked ceiling stays as the          | cells at two lanes (runs           |
 |      | sign-off run fits on the build     |          | specification's upper bound.         | synthesis_size and                 |
-|      | machine in one level.              |          |                                      | signoff_closure)                   |
+|      | machine in one level.              |          |                                      | signoff_release)                   |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of the shift mode: |
 |      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | setup +457.8 ps, hold +10.6 ps at  |
@@ -114,7 +114,7 @@ leaves a case unchecked.
 |      | reached running logic in other     |          | both edges by a plain two-stage      | +test=reset_npu, +test=reset_all,  |
 |      | domains. core_rst_n could fall     |          | synchronizer in each receiving       | unit benches csr_tb and map_tb,    |
 |      | near a cfg_clk edge during a       |          | domain, and the readies are gated    | and the crossings check of         |
-|      | commit decision, npu_rst_n alone   |          | with the synchronized reset. The     | sign-off (run signoff_closure)     |
+|      | commit decision, npu_rst_n alone   |          | with the synchronized reset. The     | sign-off (run signoff_release)     |
 |      | could drop the core-side FIFO      |          | minimum reset length of 16 ns with   |                                    |
 |      | reset in mid-cycle, and readies    |          | the clocks running covers the added  |                                    |
 |      | could fall in mid-cycle into the   |          | cycles.                              |                                    |

@@ -21,11 +21,12 @@ therefore routes nothing over it and reaches each signal at the block's edges.
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 The closing layout, made in run closure_out_tready, meets setup at SS. Its
-worst setup slack in the flow's ECO stage is +9.8 ps, on the ``out_tready``
-path (section 6), and the sign-off slack check on that layout gives +9.6 ps for
-setup and +10.6 ps for hold (run closure_out_tready). The whole sign-off run
-on this layout passed every check (run signoff_closure), and the power and
-IR-drop figures of section 7 come from it.
+worst setup slack in the flow's ECO stage is +3.1 ps, on the ``out_tready``
+path (section 6). The whole sign-off run on this layout passed every check,
+with +3.9 ps of setup slack at SS and +10.6 ps of hold slack (run
+signoff_release). The power and IR-drop figures of section 7 come from the
+run on the layout before it (run signoff_closure), which differed only in
+copies of the clock gates.
 
 2. Hand-off views
 =================

@@ -1,0 +1,65 @@
+Sign-off runs of the closing layout
+===================================
+
+1. Record run
+-------------
+
+``make signoff`` ran on a clean clone of commit 34c07ef with an empty build
+folder and an empty home folder. Its test target passed in 1,388 s (runs
+README, section 2) and built the closing layout, without copies of the clock
+gates (run closure_out_tready, section 5). The command's whole run was then
+made on that layout with ``--record``, because a release run compares with the
+record and refuses to write it. It took 49.7 minutes and ended in SIGNOFF
+PASS, as its lines show. The clone had no copy of the locked limits beside it,
+so the lock check had nothing to compare in this run.
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 41 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 81 s
+   PASS  bench        17 of 17 items passed, 97 s
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 271 s
+   PASS  crossings    7 of 7 items passed, 369 s
+   PASS  lvs          7 of 7 items passed, 785 s
+   PASS  rtl          6 of 6 items passed, 944 s
+   PASS  mutants      2 of 2 items passed, 1214 s
+   PASS  placement    4 of 4 items passed, 1228 s
+   PASS  grid         7 of 7 items passed, 1362 s
+   PASS  gatesim      24 of 24 items passed, 1415 s
+   PASS  drc          3 of 3 items passed, 1522 s
+   PASS  power        5 of 5 items passed, 1549 s
+   PASS  macros       11 of 11 items passed, 1550 s
+   PASS  ir           2 of 2 items passed, 1781 s
+   PASS  parasitics   3 of 3 items passed, 1825 s
+   PASS  electrical   13 of 13 items passed, 1825 s
+   PASS  slack        36 of 36 items passed, 1833 s
+   PASS  corners      11 of 11 items passed, 1833 s
+   PASS  routing      6 of 6 items passed, 1917 s
+   PASS  exceptions   3 of 3 items passed, 2944 s
+   PASS  clocks       22 of 22 items passed, 2946 s
+   PASS  constrained  19 of 19 items passed, 2946 s
+   PASS  sdc          24 of 24 items passed, 2946 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its main figures to ``runs/signoff.csv``, which commit 1167d18
+holds.
+
+::
+
+   figures: bench_cycles=1.1056e+05 bench_luma_px_per_cycle=2.857 
+   bench_steady_start_ns=28421 bench_steady_end_ns=74482 
+   synth_cells=1.0048e+05 die_area_um2=66103 core_area_um2=64966 
+   cell_area_um2=21386 wire_length_um=1.0177e+06 power_mw=207.73 
+   period_ns=0.714 setup_slack_ns=0.003855 hold_slack_ns=0.010558 
+   timed_endpoints=1.3924e+05 exceptions=9 excepted_endpoints=140 
+   max_delays_ns=0.714 core_aspect_ratio=1.6013
