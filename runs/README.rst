@@ -30,6 +30,7 @@ closure_out_tready, 18/30  ECO          +0.3      0.0       +11.8   --          
 closure_out_tready, final  clock tree   +3.1      0.0       +9.8    --          --     20,741
 closure_out_tready, final  route        +3.5      0.0       -37.8   --          0      21,130
 closure_out_tready, final  ECO          +3.1      0.0       +11.8   --          0      21,683
+signoff_release            sign-off     +3.9      0.0       +10.6   --          0      21,386
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
