@@ -106,8 +106,8 @@ leaves a case unchecked.
 |      | machine in one level.              |          |                                      | signoff_release)                   |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R12  | scan_en was held by case analysis  | medium   | In the shift mode scan_en is left    | sign-off timing of the shift mode: |
-|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | setup +457.8 ps, hold +10.6 ps at  |
-|      | and the scan inputs were never     |          |                                      | FF (run signoff_closure)           |
+|      | in both modes, and its buffer tree |          | free and timed at 10 ns.             | setup +442.3 ps, hold +10.6 ps at  |
+|      | and the scan inputs were never     |          |                                      | FF (run signoff_release)           |
 |      | timed.                             |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R13  | Asynchronous reset assertion       | high     | Every reset pin is synchronized on   | +test=reset_core, +test=reset_cfg, |

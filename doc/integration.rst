@@ -24,9 +24,8 @@ The closing layout, made in run closure_out_tready, meets setup at SS. Its
 worst setup slack in the flow's ECO stage is +3.1 ps, on the ``out_tready``
 path (section 6). The whole sign-off run on this layout passed every check,
 with +3.9 ps of setup slack at SS and +10.6 ps of hold slack (run
-signoff_release). The power and IR-drop figures of section 7 come from the
-run on the layout before it (run signoff_closure), which differed only in
-copies of the clock gates.
+signoff_release). The power and IR-drop figures of section 7 come from its
+release run.
 
 2. Hand-off views
 =================
@@ -157,8 +156,8 @@ edge of core_clk, and which of each two core_clk edges it meets does not
 matter. The block times the paths between the two clocks as single-cycle paths
 of related clocks, with 21 ps of setup and 8 ps of hold uncertainty, and delays
 its cfg_clk tree to core_clk's insertion at the registers that cross. At SS
-cfg_clk arrives there 5.6 ps after core_clk on average, with 14.0 ps of skew
-between two of them at worst (run closure_out_tready).
+cfg_clk arrives there 12.1 ps after core_clk on average, with 22.6 ps of skew
+between two of them at worst (run closure_out_tready, final layout).
 
 Skew between the core_clk and cfg_clk pins adds directly to the crossing paths.
 The closing layout meets hold in every path (section 1), but the crossing
@@ -314,19 +313,19 @@ ideal supply, so the figures hold only when the SoC feeds all 15 straps of each
 rail. The drop is computed with the activity of the testbench's
 ``+test=workload`` run and with 1.5 mW for each 256x64 memory and 2.8 mW for
 each 256x128 memory, and it is given in the next table against 3% of 0.70 V.
-Run signoff_closure is the source of these and the power figures.
+Run signoff_release is the source of these and the power figures.
 
-====  ============  ===============  =============
+====  ============  ===============  ===============
 Rail  Limit         Measured         Run
-====  ============  ===============  =============
-VDD   3% (21.0 mV)  1.61% (11.3 mV)  signoff_closure
-VSS   3% (21.0 mV)  1.58% (11.1 mV)  signoff_closure
-====  ============  ===============  =============
+====  ============  ===============  ===============
+VDD   3% (21.0 mV)  1.77% (12.4 mV)  signoff_release
+VSS   3% (21.0 mV)  1.69% (11.8 mV)  signoff_release
+====  ============  ===============  ===============
 
 7.3 Power at the workload
 -------------------------
 
-Run signoff_closure gives the power in the next table, at TT in the functional
+Run signoff_release gives the power in the next table, at TT in the functional
 mode with the activity of the ``+test=workload`` run. The figures are
 estimates, because the memories' power is only what their Liberty and the
 specification state, and because the activity comes from a simulation without
@@ -335,12 +334,12 @@ cell delays, which leaves glitch power out.
 =============  ========  ================================================
 Item           Power     Note
 =============  ========  ================================================
-Block          211.9 mW  total at TT
+Block          207.7 mW  total at TT
 Memories       145.8 mW  Liberty power and 44.2 mW, 22 x 1.5 + 4 x 2.8
-Registers      31.6 mW
-Clock network  21.0 mW
-Logic          13.5 mW
-Leakage        3.8 mW    part of the rows above
+Registers      31.7 mW
+Clock network  16.9 mW
+Logic          13.4 mW
+Leakage        3.7 mW    part of the rows above
 =============  ========  ================================================
 
 8. Scan

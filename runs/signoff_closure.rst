@@ -61,9 +61,9 @@ its whole run in run signoff_release, and its figures replace these.
 
 The main figures of the run are given in the next table.
 
-=================================  =====================================
+=================================  ==========================================
 Figure                             Value
-=================================  =====================================
+=================================  ==========================================
 Setup slack, func SS / TT / FF     +9.6 / +65.5 / +94.6 ps
 Setup slack, shift SS              +457.8 ps
 Hold slack, func SS / TT / FF      +27.4 / +16.4 / +10.6 ps
@@ -74,14 +74,14 @@ Static IR drop, VDD / VSS          1.61% (11.3 mV) / 1.58% (11.1 mV)
 Power, workload at TT              211.9 mW (145.8 mW in memories)
 Router markers, DRC violations     0, 0
 LVS opens, shorts                  0, 0
-Synthesized cells (sign-off count) 100,480
+Synthesized cells, sign-off count  100,480
 Placed cells                       142,975
 Utilization                        66.4%
 Line and branch coverage           99.4%, 98.6%
 Mutants caught, all / control      26 of 30, 20 of 20
 Throughput, workload               2.857 luma px/cycle
 Die, core aspect ratio             324.702 x 203.58 um (66,103 um2), 1.601
-=================================  =====================================
+=================================  ==========================================
 
 The first whole run (run signoff_first) and this one compare as the next
 table shows.
