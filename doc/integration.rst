@@ -93,8 +93,9 @@ reference registers with both latencies.
 Input slacks under these files equal those of sign-off. Output slacks are lower
 than sign-off's by the clock reconvergence pessimism that the launching
 register shares with the reference register, because sign-off credits it and a
-port delay cannot carry it. The difference is at most 26.1 ps at SS, 19.2 ps at
-TT and 17.2 ps at FF (hand-off built against run signoff_closure). The output
+port delay cannot carry it. The difference is at most 28.1 ps at SS, 24.9 ps at
+TT and 16.8 ps at FF (hand-off of release 1.0, built against run
+signoff_release). The output
 budgets as signed off include that credit, so a chip-level check of the outputs
 should use the hand-off files. Each file is read back alone in a fresh session,
 and the hand-off fails when an input's slack differs from the project

@@ -160,3 +160,20 @@ the GDS, and ASAP7 has no antenna rules. The equivalence of the routed
 netlist was proved with scan_en at 0 and without the scan outputs. The four
 mutant survivors of run mutants remain. The project's own checks ran in the
 test target before the record run.
+
+5. Hand-off
+-----------
+
+``make handoff`` then built the views from the same clean clone, on the
+release run's folder, in about 7 minutes. Its last line and the head of its
+manifest were as follows.
+
+::
+
+   hand-off: 16 views in build/handoff, manifest.txt written
+   commit           1167d1813bf9b9ca37adc382665d8ba413320bb8 (clean)
+   verdict          SIGNOFF PASS
+
+Every constraint file read back alone with its input slacks equal to the
+project constraints', and its output slacks lower by sign-off's reconvergence
+credit of up to 28.1 ps at SS, 24.9 ps at TT and 16.8 ps at FF.
