@@ -81,3 +81,49 @@ equiv-fails: $(EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
 	cd "$$(realpath $(EQUIV_DIR)/mutant)" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
 	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
 	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_DIR)/mutant/out/eqcheck.txt
+
+# -----------------------------------------------------------------------------
+# Release 1.1: the ECO netlist against the patched source
+# -----------------------------------------------------------------------------
+ECO1_EQUIV_DIR := $(BUILD)/eco1/equiv
+
+.PHONY: equiv-eco1 equiv-eco1-fails
+
+$(ECO1_EQUIV_DIR)/reference.v: $(ECO1_SRC)/applied
+	mkdir -p $(@D)
+	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out --findings $(ECO1_EQUIV_DIR)/reference.findings -o $@ $(ECO1_RTL) \
+	  > $(ECO1_EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(ECO1_EQUIV_DIR)/reference.log; exit 1; }
+
+$(ECO1_EQUIV_DIR)/netlist.v: $(ECO1_FINAL)/$(TOP).odb tools/equiv_netlist.py
+	mkdir -p $(@D)
+	printf 'write_verilog %s\n' $(ECO1_EQUIV_DIR)/layout.v | $(LAYOUT) -db $< /dev/stdin \
+	  > $(ECO1_EQUIV_DIR)/layout.log 2>&1 || { tail -5 $(ECO1_EQUIV_DIR)/layout.log; exit 1; }
+	python3 tools/equiv_netlist.py $(ECO1_EQUIV_DIR)/layout.v $@ --remove-port scan_out
+
+# $(call equiv_eco1_job,FOLDER,NETLIST)
+define equiv_eco1_job
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/out
+	cp $(ECO1_EQUIV_DIR)/reference.v $(ECO1_EQUIV_DIR)/reference.v.boxes $(1)/in/
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(ECO1)/synth/hints $(1)/in/hints
+	sed -e 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(1)/job.yaml
+endef
+
+ECO1_EQUIV_INPUTS := $(ECO1_EQUIV_DIR)/reference.v $(ECO1_EQUIV_DIR)/netlist.v $(ECO1)/synth/$(TOP).v tools/equiv.yaml
+
+equiv-eco1: $(ECO1_EQUIV_INPUTS)
+	$(call equiv_eco1_job,$(ECO1_EQUIV_DIR)/proof,$(ECO1_EQUIV_DIR)/netlist.v)
+	cd "$$(realpath $(ECO1_EQUIV_DIR)/proof)" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
+	  || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: EQUIVALENT (exit 0)" $(ECO1_EQUIV_DIR)/proof/out/eqcheck.txt
+
+# The ECO netlist with one gate changed must be rejected.
+equiv-eco1-fails: $(ECO1_EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
+	python3 tests/cases/equivalence/make_netlist.py $(ECO1_EQUIV_DIR)/netlist.v $(ECO1_EQUIV_DIR)/mutant.v
+	$(call equiv_eco1_job,$(ECO1_EQUIV_DIR)/mutant,$(ECO1_EQUIV_DIR)/mutant.v)
+	cd "$$(realpath $(ECO1_EQUIV_DIR)/mutant)" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
+	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO1_EQUIV_DIR)/mutant/out/eqcheck.txt
