@@ -8,8 +8,9 @@ Psephite-SRU Design Review
 Before design work the plan was reviewed by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets, and reported only faults that they could show with a failing case.
-Rows R13 to R18 are faults of later changes to the architecture, which were
-reviewed in the same way. The next table gives each fault with its severity,
+Rows R13 to R18 are faults of later changes to the architecture, and rows R19
+to R24 faults of the release 1.1 change (CTRL.RUN at 0 holds every stripe
+start), each reviewed in the same way before the change was made. The next table gives each fault with its severity,
 the fix now in *Psephite-SRU Plan* and *Psephite-SRU Interface* or the reason
 for none, and what covers it. That is a run of the top-level testbench
 (``+test=NAME``), a unit bench in ``tests/unit``, a check, or a layout run
@@ -154,4 +155,48 @@ leaves a case unchecked.
 |      | and a sender of whole planes would |          | interface states it, and isp_rx, the |                                    |
 |      | hang the block, whose rings hold   |          | model and the bench use it.          |                                    |
 |      | 40 luma rows.                      |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R19  | The release 1.1 change left the    | medium   | Sections 4.2, 7.2, 7.4, 9.3, 9.5 and | +test=coef (sweep),                |
+|      | 1.0 text of the flow control,      |          | 10.2 of the interface state the 1.1  | +test=reset_cfg, unit benches      |
+|      | CTRL, the commit conditions, the   |          | behaviour, and section 11 lists what | input_tb and csr_tb                |
+|      | reset tables and the requests that |          | 1.0 did.                             |                                    |
+|      | meet in place, which gives the     |          |                                      |                                    |
+|      | opposite outcome for a start-of-   |          |                                      |                                    |
+|      | stripe beat offered after RUN is   |          |                                      |                                    |
+|      | cleared and for a commit against a |          |                                      |                                    |
+|      | waiting packet.                    |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R20  | The flag that admits coefficient   | medium   | No stripe is in progress after a     | unit bench csr_tb (core reset with |
+|      | accesses had no stated value after |          | core reset (interface 7.4). The flag | a stripe in progress, commit at    |
+|      | a core reset, so a stripe dropped  |          | reads 0 only while the core is in    | release), +test=reset_core         |
+|      | by the reset could refuse every    |          | reset, and the cfg side refuses      |                                    |
+|      | later commit and the CPU would     |          | during it anyway.                    |                                    |
+|      | poll forever.                      |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R21  | A cfg_clk reset returns ROWS, the  | medium   | The reset acts like a write of the   | +test=reset_cfg (port open at the  |
+|      | taps and RUN at one edge, and a    |          | reset values at that edge (interface | reset, later packet waits); the    |
+|      | start-of-stripe beat at that edge  |          | 9.5 and 10.2), so the outcome is     | beat inside the window is not run  |
+|      | or the next still starts a stripe, |          | stated. The window of two core_clk   |                                    |
+|      | with values that the draft left    |          | edges stays, because the change      |                                    |
+|      | undefined.                         |          | closes the port through RUN.         |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R22  | The port opening condition named   | low      | The condition reads the previous     | +test=reset_core, +test=reset_all  |
+|      | the end of the previous stripe     |          | stripe, if one has started since the |                                    |
+|      | without the case of none since a   |          | last core reset (interface 4.2).     |                                    |
+|      | core reset, which read literally   |          |                                      |                                    |
+|      | never opens the port after a reset |          |                                      |                                    |
+|      | in a stripe.                       |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R23  | The opening of the port for        | low      | Such packets are taken and dropped   | unit bench input_tb (two packets   |
+|      | packets without start of stripe    |          | whatever RUN is, as in 1.0           | dropped with run at 0)             |
+|      | while RUN is 0 had no stated       |          | (interface 4.2 and 4.3); no edge     |                                    |
+|      | timing.                            |          | count is given, and the benches      |                                    |
+|      |                                    |          | check only that they are dropped.    |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| R24  | The firmware sequence repeated a   | medium   | The integration notes stage          | +test=reset_cfg (word staged again |
+|      | refused commit without staging the |          | COEF_DATA0 to COEF_DATA7 and         | after the reset)                   |
+|      | word again, so a cfg_clk reset     |          | COEF_ADDR before each commit, and    |                                    |
+|      | between the two wrote a word of    |          | restart the load after a cfg_clk     |                                    |
+|      | zeros at address 0 and reported    |          | reset.                               |                                    |
+|      | success.                           |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+

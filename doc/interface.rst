@@ -187,15 +187,34 @@ stripe.
 * from the cycle after the line buffer's write queue fills until the cycle
   after it has room again.
 
-Between stripes the port opens when CTRL.RUN is 1 and the previous stripe, if
-any, has ended, which is when its end-of-stripe beat has been taken at the
-output port. RUN is checked only then. The port stays open until a beat is taken, whatever
-RUN does in the meantime, so a start-of-stripe packet that arrives after RUN
-was cleared while the port was open is still taken and starts a stripe. While
-the port is closed, a start-of-stripe packet waits with ``isp_tready`` low. A
-packet without start of stripe needs no RUN, and the port opens for it so that
-it can be dropped (section 4.3). Inside a stripe RUN has no effect, and a
-stripe in progress runs to its end when RUN is cleared.
+Between stripes the port opens at the core_clk edge after a cycle in which
+CTRL.RUN is 1, the previous stripe, if one has started since the last core
+reset, has ended (its end-of-stripe beat has been taken at the output port),
+and the receiver has been empty for a cycle. After a write that sets RUN, whose
+``axil_bvalid`` rises at core_clk edge 0, ``isp_tready`` can therefore rise at
+edge 1 and the first beat can be taken at edge 2. While the port is closed, a
+start-of-stripe packet waits with ``isp_tready`` low. A packet without start of
+stripe needs no RUN, and the port opens for it so that it can be dropped
+(section 4.3). Inside a stripe RUN has no effect, and a stripe in progress runs
+to its end when RUN is cleared.
+
+With RUN at 0 no stripe starts. RUN reaches the core_clk logic without a
+synchronizer, and a port that is open between stripes and has taken no beat
+closes at the edge after any cycle in which RUN is 0, unless a beat is taken at
+that edge. Counted in core_clk edges from the edge at which ``axil_bvalid`` of
+the write that clears RUN rises (edge 0), a start-of-stripe beat offered to an
+open port ends as the next table shows. The B handshake of that write comes at
+edge 2 or later, so no start-of-stripe beat is taken at or after the edge of
+the B handshake while RUN stays 0.
+
+=============================  ===============================================
+Beat taken at, or offered for  Outcome
+=============================  ===============================================
+edge 0 or earlier              taken, and the stripe starts
+edge 1                         taken, and the stripe starts (the last edge)
+edge 2 or later                not taken. ``isp_tready`` is low from edge 1
+                               and the packet waits until RUN is set again
+=============================  ===============================================
 
 4.3 Errors
 ----------
@@ -416,7 +435,8 @@ unmapped.
 | 0x000      | ID           | ID       | [31:0] | RO       | 0x53525501 | Block identifier.                    |
 +------------+--------------+----------+--------+----------+------------+--------------------------------------+
 | 0x004      | CTRL         | RUN      | [0]    | RW       | 0          | 1 lets the ISP port open for the     |
-|            |              |          |        |          |            | next stripe (section 4.2).           |
+|            |              |          |        |          |            | next stripe, and 0 holds every       |
+|            |              |          |        |          |            | stripe start (section 4.2).          |
 +------------+--------------+----------+--------+----------+------------+--------------------------------------+
 | 0x008      | ROWS         | ROWS     | [10:0] | RW       | 0x438      | Input rows per stripe (1080 after    |
 |            |              |          |        |          |            | reset).                              |
@@ -507,31 +527,35 @@ Bits               Field
 =================  ===============================================================
 
 The CPU stages a word in COEF_DATA0 to COEF_DATA7, sets COEF_ADDR, and writes
-any value to COEF_COMMIT. The commit is accepted only while CTRL.RUN is 0,
-STATUS.IDLE is 1 and the core is out of reset, as checked once both the AW and
-the W handshake have been taken. The staged word is then written at COEF_ADDR
-into the store of every lane in one core_clk cycle, and the write gets OKAY. At
-any other time the commit gets SLVERR and nothing changes. The words that a
-stripe uses therefore never change inside it. A write of any value to
-COEF_READ, under the same conditions, copies the word at COEF_ADDR of lane 0
-into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it. Section 7.1
-gives the response times of both, and section 10.5 a reset during either.
+any value to COEF_COMMIT. The commit is accepted only while CTRL.RUN is 0, no
+stripe is in progress and the core is out of reset, as checked once both the AW
+and the W handshake have been taken. The staged word is then written at
+COEF_ADDR into the store of every lane in one core_clk cycle, and the write gets
+OKAY. At any other time the commit gets SLVERR and nothing changes. A write of
+any value to COEF_READ, under the same conditions, copies the word at COEF_ADDR
+of lane 0 into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it.
+Section 7.1 gives the response times of both, and section 10.5 a reset during
+either.
+
+A stripe is in progress from the core_clk edge at which its start-of-stripe beat
+is taken until its end-of-stripe beat is taken at the output port. The check
+at a cfg_clk edge sees a stripe that started at the second core_clk edge before
+it or earlier, and sees a stripe end from the third core_clk edge after its
+end-of-stripe beat. After a core reset no stripe is in progress. A
+start-of-stripe packet that waits at the closed port does not refuse the access,
+although it clears STATUS.IDLE.
+
+Because RUN at 0 holds every stripe start (section 4.2), an accepted commit
+never meets a stripe. A stripe that started before RUN took effect makes the
+commit get SLVERR, and otherwise the waiting packet stays at the port until RUN
+is set, after the commit's B handshake. The words that a stripe uses therefore
+never change inside it, and a stripe started after a coefficient load uses only
+the new words. The integration notes give the CPU's sequence for a load between
+stripes.
 
 The staged word stays in COEF_DATA0 to COEF_DATA7 after a commit, and a
 COEF_READ overwrites it. The stores have no reset, keep their contents through
 every reset, and hold unknown words after power-up until they are written.
-
-IDLE also reads 1 while the ISP port stands open between stripes (section
-4.2), and clearing RUN does not close the port. A commit accepted then goes
-ahead even when a start-of-stripe packet is taken through the open port at the
-same time. The word is written within a few core_clk cycles, whereas the first
-tile of the new stripe reaches a lane only after ten chroma rows, more than
-1,800 cycles later, and that stripe uses the new word. The commits that follow
-get SLVERR once IDLE has fallen. A stripe that starts in the middle of a
-coefficient load therefore runs with the words committed before its start and
-the old words elsewhere. A start-of-stripe packet held at the closed port
-clears IDLE as well and refuses every commit. For both reasons the
-coefficients must be loaded before the ISP offers the next stripe.
 
 8. Output values
 ================
@@ -715,7 +739,8 @@ The effect of each reset alone is given in the next table.
 +--------------+------------------------------------------------------------------------+
 | cfg_rst_n    | The AXI4-Lite slave and every cfg register return to their reset       |
 |              | values (section 7.2). An access in progress is abandoned without a     |
-|              | response.                                                              |
+|              | response. RUN returns to 0, which closes an open ISP port as clearing  |
+|              | RUN does (section 4.2).                                                |
 |              | The core finishes the stripe in progress with the parameters that it   |
 |              | took at the stripe's start.                                            |
 +--------------+------------------------------------------------------------------------+
@@ -766,12 +791,11 @@ pin rises. The first transfers after each reset are given in the next table.
 | cfg_rst_n    | AXI4-Lite      | The first access after the readies rise gets a normal    |
 |              |                | response from registers at their reset values.           |
 +--------------+----------------+----------------------------------------------------------+
-| cfg_rst_n    | ISP stream     | RUN returns to 0. An ISP port that was open between      |
-|              |                | stripes stays open, and a start-of-stripe packet that    |
-|              |                | comes next is taken and starts a stripe with ROWS and    |
-|              |                | the taps as the registers then hold them, which are      |
-|              |                | their reset values unless the CPU has written them       |
-|              |                | again. Otherwise the next start-of-stripe packet waits   |
+| cfg_rst_n    | ISP stream     | RUN returns to 0 at the cfg_clk edge at which the        |
+|              |                | registers take their reset values, and section 4.2       |
+|              |                | applies with that edge as edge 0. A start-of-stripe beat |
+|              |                | taken at that edge or the next starts a stripe with ROWS |
+|              |                | and the taps at their reset values, and later ones wait  |
 |              |                | until RUN is set.                                        |
 +--------------+----------------+----------------------------------------------------------+
 | npu_rst_n    | NPU link       | Words are taken once npu_map_ready rises. Data words     |
@@ -837,15 +861,20 @@ table shows.
 | closed ISP port, because RUN is 0 or |                                                                |
 | the previous stripe has not ended    |                                                                |
 +--------------------------------------+----------------------------------------------------------------+
-| RUN cleared while the ISP port is    | The port stays open, and a start-of-stripe packet that comes   |
-| open between stripes                 | next is taken and starts a stripe (section 4.2).               |
+| RUN cleared while the ISP port is    | The port closes one core_clk edge after ``axil_bvalid`` of the |
+| open between stripes                 | write rises, unless a beat is taken at that edge. A            |
+|                                      | start-of-stripe beat taken up to that edge starts a stripe,    |
+|                                      | and a later one waits until RUN is set (section 4.2).          |
 +--------------------------------------+----------------------------------------------------------------+
-| COEF_COMMIT or COEF_READ against a   | The access gets SLVERR while RUN is 1, while IDLE is 0 or      |
-| stripe                               | while the core is in reset, and nothing changes. An accepted   |
-|                                      | commit can meet only the start of a stripe through an open     |
-|                                      | port, and it completes before that stripe's first tile reaches |
-|                                      | a lane (section 7.4). It never meets the tiles of a stripe in  |
-|                                      | the lanes.                                                     |
+| A cfg_clk reset near the first beat  | The reset acts on ROWS and the taps like a write whose         |
+| of a stripe                          | axil_bvalid rises at the edge at which the registers take      |
+|                                      | their reset values (first row of this table).                  |
++--------------------------------------+----------------------------------------------------------------+
+| COEF_COMMIT or COEF_READ against a   | The access gets SLVERR while RUN is 1, while a stripe is in    |
+| stripe                               | progress or while the core is in reset, and nothing changes    |
+|                                      | (section 7.4). A start-of-stripe packet waiting at the closed  |
+|                                      | port does not refuse it. An accepted commit never meets a      |
+|                                      | stripe.                                                        |
 +--------------------------------------+----------------------------------------------------------------+
 
 10.3 Map slots
@@ -897,7 +926,8 @@ table shows.
 |                                      | blender and the lanes, and then the ISP port, whose isp_tready |
 |                                      | stays low once the line-buffer ring is full. The NPU link and  |
 |                                      | AXI4-Lite carry on, and a COEF_COMMIT or COEF_READ gets SLVERR |
-|                                      | because BUSY stays 1. The block has no time-out.               |
+|                                      | because the stripe is still in progress. The block has no      |
+|                                      | time-out.                                                      |
 +--------------------------------------+----------------------------------------------------------------+
 | out_tready changing in every cycle   | Each beat is taken exactly once, at the edge where out_tvalid  |
 |                                      | and out_tready are both high.                                  |
@@ -940,4 +970,26 @@ A reset that meets a transfer in progress ends it as the next table shows.
 +--------------------------------------+----------------------------------------------------------------+
 | A valid held across a reset edge on  | The transfer is not taken while its domain is in reset, and it |
 | any port                             | is taken once after the ready rises.                           |
++--------------------------------------+----------------------------------------------------------------+
+
+11. Changes from release 1.0
+============================
+
+Release 1.1 changes CTRL.RUN and the conditions of coefficient accesses, and
+nothing else. Release 1.0 differs from this specification as the next table
+shows.
+
++--------------------------------------+----------------------------------------------------------------+
+| Case                                 | Release 1.0                                                    |
++======================================+================================================================+
+| RUN cleared while the ISP port is    | The port stayed open until a beat was taken, so the next       |
+| open between stripes                 | start-of-stripe packet started a stripe with RUN at 0.         |
++--------------------------------------+----------------------------------------------------------------+
+| cfg_rst_n with the port open         | The port stayed open, and the next start-of-stripe packet      |
+| between stripes                      | started a stripe with ROWS and the taps at their reset values. |
++--------------------------------------+----------------------------------------------------------------+
+| COEF_COMMIT or COEF_READ with a      | SLVERR, because the access needed STATUS.IDLE at 1. A          |
+| start-of-stripe packet waiting at    | commit accepted while the port stood open could meet the start |
+| the closed port, or with the port    | of a stripe, which then ran with the words committed before    |
+| open                                 | its start.                                                     |
 +--------------------------------------+----------------------------------------------------------------+
