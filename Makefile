@@ -24,12 +24,12 @@ all: place check
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
 test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
-      equiv equiv-fails
+      equiv equiv-fails eco1-unit eco1-bench
 
-# Everything from a clean checkout to the whole sign-off run. SIGNOFF_ARGS can
-# add --record or --release.
-signoff: test gds
-	signoff run signoff/sru.toml $(SIGNOFF_ARGS)
+# Everything from a clean checkout to the whole sign-off run of release 1.1,
+# the ECO on 1.0's database. SIGNOFF_ARGS can add --record or --release.
+signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails
+	signoff run signoff/sru_eco1.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -158,6 +158,9 @@ include flow/backend.mk
 # Pictures of the final layout and the views for chip integration
 include flow/picture.mk
 include flow/handoff.mk
+
+# Release 1.1, the patched copy and its ECO on the routed database
+include flow/eco1.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads
 include tools/equivalence.mk

@@ -104,6 +104,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="sru_top")
 parser.add_argument("--chains", type=int, default=16)
 parser.add_argument("--stitched", help="chain report of the stitching step")
+parser.add_argument("--added", help="registers that an ECO added to the stitched chains, one a line")
 parser.add_argument("--header", required=True, help="SystemVerilog include for the testbench")
 args = parser.parse_args()
 
@@ -112,6 +113,16 @@ results = [trace(chain, drivers, aliases, pins) for chain in range(args.chains)]
 
 if args.stitched:
     expected = stitched_lengths(args.stitched)
+    if args.added:
+        with open(args.added) as stream:
+            added = {line.strip() for line in stream if line.strip()}
+        if not added:
+            fail(f"{args.added} lists no register")
+        for name in sorted(added):
+            homes = [chain for chain, (flops, inverted) in enumerate(results) if name in flops]
+            if len(homes) != 1:
+                fail(f"added register {name} is on {len(homes)} chains")
+            expected[homes[0]] = expected.get(homes[0], 0) + 1
     for chain, (flops, inverted) in enumerate(results):
         if expected.get(chain) != len(flops):
             fail(f"chain {chain} has {len(flops)} registers, the stitching step made {expected.get(chain)}")
