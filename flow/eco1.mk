@@ -105,3 +105,19 @@ eco1-gate-reset: $(GATE_CELLS) $(ECO1_FINAL)/$(TOP).odb tests/gate/reset_x_tb.sv
 # 1.0's whole sign-off run on its own database
 signoff-1.0: test gds
 	signoff run signoff/sru.toml $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Close-ups of the changed region: 1.0, the patch placed before routing, 1.1
+# -----------------------------------------------------------------------------
+ECO1_WINDOW  := 118 160 198 203
+ECO1_PICTURE  = python3 scripts/layout_picture.py --lefs $(CELL_LEFS) --window $(ECO1_WINDOW) \
+                  --width 560 --height 300 --highlight 'eco1_*' 'u_csr_core.quiet*' 'u_csr.axil_b*' \
+                  'u_csr.write_state*' 'u_csr.*_toggle*'
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FINAL)/$(TOP).odb scripts/layout_picture.py
+	mkdir -p $(PICTURES)
+	$(ECO1_PICTURE) --def $(FINAL)/$(TOP).def --out $(PICTURES)/eco1_start.png
+	$(ECO1_PICTURE) --def $(ECO1)/patch/$(TOP).def --out $(PICTURES)/eco1_placed.png
+	$(ECO1_PICTURE) --def $(ECO1_FINAL)/$(TOP).def --out $(PICTURES)/eco1_final.png

@@ -1,16 +1,23 @@
 # =============================================================================
 # handoff.mk : views of the routed block for chip integration
 # =============================================================================
+# Release 1.1 by default, from the ECO database and its sign-off run. Release
+# 1.0's views come with HANDOFF_RELEASE=1.0 HANDOFF_STAGE=eco
+# HANDOFF_GDS=build/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru.
 HANDOFF          = $(BUILD)/handoff
-SIGNOFF_RUN     ?= $(BUILD)/signoff/sru
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_STAGE   ?= eco1/final
+HANDOFF_GDS     ?= $(BUILD)/eco1/gds/$(TOP).gds
+SIGNOFF_RUN     ?= $(BUILD)/signoff/sru_eco1
+HANDOFF_DB       = $(BUILD)/$(HANDOFF_STAGE)/$(TOP)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
-HANDOFF_LAYOUT   = $(FINAL)/$(TOP).def $(BUILD)/gds/$(TOP).gds
+HANDOFF_LAYOUT   = $(HANDOFF_DB).def $(HANDOFF_GDS)
 
 .PHONY: handoff handoff-fails
 
 # One session of the router on the final database: $(call handoff_session,SCRIPT,LOG)
-handoff_session = HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(SIGNOFF_RUN) $(LAYOUT) flow/handoff_$(1).tcl \
+handoff_session = HANDOFF_DIR=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) SIGNOFF_RUN=$(SIGNOFF_RUN) $(LAYOUT) flow/handoff_$(1).tcl \
   > $(HANDOFF)/work/$(2).log 2>&1 || { grep -E "^(Error|\[ERROR|readback)" $(HANDOFF)/work/$(2).log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -21,15 +28,15 @@ handoff_session = HANDOFF_DIR=$(HANDOFF) SIGNOFF_RUN=$(SIGNOFF_RUN) $(LAYOUT) fl
 # takes about 8 GB a session, so the sessions run one after another.
 handoff:
 	python3 scripts/handoff_manifest.py inputs --run $(SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
-	  --database $(FINAL)/$(TOP).odb --layout $(HANDOFF_LAYOUT)
+	  --database $(HANDOFF_DB).odb --layout $(HANDOFF_LAYOUT)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 
-	cp $(BUILD)/gds/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(TOP).gds
 	python3 scripts/check_layers.py $(HANDOFF)/$(TOP).gds
 
 	$(call handoff_session,layout,layout)
-	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef --def $(FINAL)/$(TOP).def \
+	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef --def $(HANDOFF_DB).def \
 	  --netlist $(HANDOFF)/$(TOP).v --settings flow/settings.tcl
 
 	for corner in $(HANDOFF_CORNERS); do \
@@ -50,7 +57,7 @@ handoff:
 	  done; \
 	done
 
-	python3 scripts/handoff_manifest.py manifest --run $(SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
+	python3 scripts/handoff_manifest.py manifest --release $(HANDOFF_RELEASE) --run $(SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --top $(TOP) --out $(HANDOFF) --work $(HANDOFF)/work \
 	  --layout $(HANDOFF_LAYOUT)
 
@@ -65,22 +72,22 @@ handoff-fails:
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/work
 	python3 scripts/handoff_manifest.py inputs --run $(HANDOFF_BAD)/no_run --corners $(HANDOFF_CORNERS) \
-	  --database $(FINAL)/$(TOP).odb --layout $(HANDOFF_LAYOUT); test $$? -eq 1
+	  --database $(HANDOFF_DB).odb --layout $(HANDOFF_LAYOUT); test $$? -eq 1
 	sed -e '0,/LAYER M5 ;/s//LAYER M9 ;/' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP).lef
-	python3 scripts/check_abstract.py $(HANDOFF_BAD)/$(TOP).lef --def $(FINAL)/$(TOP).def \
+	python3 scripts/check_abstract.py $(HANDOFF_BAD)/$(TOP).lef --def $(HANDOFF_DB).def \
 	  --netlist $(HANDOFF)/$(TOP).v --settings flow/settings.tcl; test $$? -eq 1
 	cp $(HANDOFF)/work/gaps_func_SS_project.txt $(HANDOFF)/work/slacks_func_SS_project.tsv \
 	  $(HANDOFF)/work/slacks_func_SS_project_no_crpr.tsv $(HANDOFF_BAD)/work/
 	grep -v 'get_ports {isp_tvalid}' $(HANDOFF)/$(TOP)_func_SS.sdc > $(HANDOFF_BAD)/$(TOP)_func_SS.sdc
-	HANDOFF_DIR=$(HANDOFF_BAD) SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STAGE=$(HANDOFF_STAGE) SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_MODE=func HANDOFF_CORNER=SS \
 	  $(LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1; test $$? -eq 1
 	grep "^readback" $(HANDOFF_BAD)/readback.log
 	awk '/^set_output_delay .* -max .*get_ports [{]out_tvalid[}]/ { $$2 = sprintf("%.3f", $$2 + 1) } { print }' \
 	  $(HANDOFF)/$(TOP)_func_SS.sdc > $(HANDOFF_BAD)/$(TOP)_func_SS.sdc
-	HANDOFF_DIR=$(HANDOFF_BAD) SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_STAGE=$(HANDOFF_STAGE) SIGNOFF_RUN=$(SIGNOFF_RUN) HANDOFF_MODE=func HANDOFF_CORNER=SS \
 	  $(LAYOUT) flow/handoff_readback.tcl > $(HANDOFF_BAD)/readback_shifted.log 2>&1; test $$? -eq 1
 	grep "^readback" $(HANDOFF_BAD)/readback_shifted.log
 	touch $(HANDOFF_BAD)/$(TOP).gds
-	python3 scripts/handoff_manifest.py manifest --run $(SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
+	python3 scripts/handoff_manifest.py manifest --release $(HANDOFF_RELEASE) --run $(SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --top $(TOP) --out $(HANDOFF_BAD) --work $(HANDOFF)/work \
 	  --layout $(HANDOFF_LAYOUT); test $$? -eq 1

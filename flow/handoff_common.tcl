@@ -21,7 +21,7 @@ proc load_corner {corner} {
   foreach lib [corner_libs $corner] {
     read_liberty $lib
   }
-  read_db $::build_dir/eco/$::design_top.odb
+  read_db $::build_dir/$::env(HANDOFF_STAGE)/$::design_top.odb
   read_spef $::signoff_run/parasitics/$corner.spef
 }
 

@@ -2,7 +2,7 @@
 # handoff_layout.tcl : LEF abstract and netlist of the routed block
 # =============================================================================
 source flow/handoff_common.tcl
-read_db $build_dir/eco/$design_top.odb
+read_db $build_dir/$::env(HANDOFF_STAGE)/$design_top.odb
 
 # -----------------------------------------------------------------------------
 # Abstract

@@ -282,6 +282,8 @@ def write_manifest(args):
 
     commit, tree = git_state()
     lines = [f"Hand-off views of {top}", ""]
+    if args.release:
+        lines.append(f"{'release':<16} {args.release}")
     lines.append(f"{'commit':<16} {commit} ({tree})")
     lines.append(f"{'sign-off run':<16} {args.run} ({os.path.realpath(args.run)})")
     lines.append(f"{'verdict':<16} SIGNOFF {report['verdict']}")
@@ -303,6 +305,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--top", default="sru_top")
+    parser.add_argument("--release", default="", help="release that the views belong to")
     parser.add_argument("--database", help="routed database")
     parser.add_argument("--layout", nargs="*", default=[], help="files that sign-off read and hashed")
     parser.add_argument("--out", help="hand-off folder")
