@@ -389,3 +389,46 @@ rest on these views and are therefore estimates.
 | GDS                            | The memories are empty cells, which the SoC fills with the         |
 |                                | memories' own layout.                                              |
 +--------------------------------+--------------------------------------------------------------------+
+
+10. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+1.0 layout (run eco1). Ports, pin places, outline, supply straps, clock trees,
+memories and budgets are the same, and no cell of 1.0 has moved. The
+hand-off views of ``make handoff`` are those of 1.1, and their manifest names
+the release.
+
+10.1 What changed for the SoC
+-----------------------------
+
+CTRL.RUN at 0 now holds every stripe start. Clearing RUN closes an ISP port
+that is open between stripes one core_clk edge after ``axil_bvalid`` of the
+write rises, and from the B handshake of that write on no stripe starts until
+RUN is set again. A stripe in progress runs to its end. A cfg_clk reset alone
+returns RUN to 0 and closes the port in the same way. COEF_COMMIT and
+COEF_READ are accepted while RUN is 0, no stripe is in progress and the core
+is out of reset, also when the ISP already offers the next stripe and
+STATUS.IDLE reads 0. *Psephite-SRU Interface* gives the edges (sections 4.2
+and 7.4) and what 1.0 did (section 11). Software written for 1.0 that waited
+for IDLE before a load keeps working, because IDLE keeps its meaning.
+
+10.2 Loading coefficients between stripes
+-----------------------------------------
+
+The ISP may offer the next stripe at any time, so the CPU loads coefficients
+with RUN at 0, as follows.
+
+1. Write CTRL with 0 and wait for its B response. No stripe starts after it.
+2. For each word, write COEF_DATA0 to COEF_DATA7 and COEF_ADDR, then write
+   COEF_COMMIT. OKAY means that the word is in every lane. SLVERR means that a
+   stripe is still in progress, one that started before RUN took effect. Read
+   STATUS until BUSY is 0, then stage the word again and repeat the commit.
+3. Write CTRL with 1. The next stripe, which may already wait at the port,
+   starts with the new words, and no stripe uses a mix of old and new words.
+
+A cfg_clk reset during the load returns the staged word, COEF_ADDR and RUN to
+their reset values and abandons the access in progress without a response.
+The load then starts again from step 1. A core reset leaves the stores as they
+are, and a commit that it cuts writes the word into every lane or into none
+(interface, section 10.5).

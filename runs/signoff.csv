@@ -17,3 +17,21 @@ sru,setup_slack_ns,0.003855
 sru,synth_cells,100480
 sru,timed_endpoints,139239
 sru,wire_length_um,1.01769e+06
+sru_eco1,bench_cycles,110555
+sru_eco1,bench_luma_px_per_cycle,2.857
+sru_eco1,bench_steady_end_ns,74482.3
+sru_eco1,bench_steady_start_ns,28420.8
+sru_eco1,cell_area_um2,21388.1
+sru_eco1,core_area_um2,64966.4
+sru_eco1,core_aspect_ratio,1.60134
+sru_eco1,die_area_um2,66102.8
+sru_eco1,excepted_endpoints,140
+sru_eco1,exceptions,9
+sru_eco1,hold_slack_ns,0.005661
+sru_eco1,max_delays_ns,0.714
+sru_eco1,period_ns,0.714
+sru_eco1,power_mw,207.738
+sru_eco1,setup_slack_ns,0.003636
+sru_eco1,synth_cells,100434
+sru_eco1,timed_endpoints,139244
+sru_eco1,wire_length_um,1.01952e+06
