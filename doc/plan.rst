@@ -416,8 +416,11 @@ rather than applied to the next frame of its stream.
 
 Each lane's coefficient store holds 256 words of 256 bits in two 256x128
 macros, half 0 holding bits 127:0. A commit writes the staged word into every
-lane in one core_clk cycle, and csr accepts it only while RUN is 0 and the
-engine is idle, which keeps the words of a stripe unchanged inside it. A
+lane in one core_clk cycle, and csr accepts it only while RUN is 0 and no
+stripe is in progress, which keeps the words of a stripe unchanged inside it.
+From release 1.1, RUN at 0 also closes an ISP port that is open between
+stripes, so a stripe never starts during a load (*Psephite-SRU Interface*,
+section 4.2). A
 commit or read-back caught by a core reset is answered OKAY if it completed
 and SLVERR otherwise, and a commit writes either every lane or none (section
 3.1). A cfg reset abandons it without a response. The polyphase taps are

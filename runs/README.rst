@@ -31,6 +31,9 @@ closure_out_tready, final  clock tree   +3.1      0.0       +9.8    --          
 closure_out_tready, final  route        +3.5      0.0       -37.8   --          0      21,130
 closure_out_tready, final  ECO          +3.1      0.0       +11.8   --          0      21,683
 signoff_release            sign-off     +3.9      0.0       +10.6   --          0      21,386
+eco1, first route          ECO 1.1      -15.4     -15.4     -9.4    --          0      --
+eco1                       ECO 1.1      +3.1      0.0       +3.5    --          0      21,685
+eco1, record run           sign-off     +3.6      0.0       +5.7    --          0      21,388
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -43,7 +46,10 @@ equivalence proof could not decide. The rows marked 18/30 and final are the
 layouts without those copies, with the packer clocked 18 or 22 ps after the
 mean and no leaf aimed past 30 or 32 ps. The final one is the closing layout,
 and its placement is the one of the row above. ``runs/signoff.csv`` is the
-sign-off command's record file, which only that command writes.
+sign-off command's record file, which only that command writes. The rows of
+run eco1 are release 1.1, the functional ECO on the closing layout: its first
+route before repair, the stage's result, and the whole sign-off run of
+``signoff/sru_eco1.toml``.
 
 Run signoff_first is the whole sign-off run on the ECO database of the
 project's own flow, after the floorplan fixes that run first_routes called
