@@ -38,15 +38,15 @@ changed nets and repairs timing with buffers alone.
 
 The changed registers are the following.
 
-=====================================  =========================================
-Register                               Change
-=====================================  =========================================
-``u_isp_rx.ready_q``, ``between``      close of an open port while RUN is 0
-``u_csr.axil_bvalid``, ``axil_bresp``  response of a coefficient access
-``u_csr.write_state``                  wait state of a coefficient access
-``u_csr.commit_toggle``, ``read_toggle``  request of a coefficient access
-``u_csr_core.quiet`` (new)             no stripe in progress
-=====================================  =========================================
+==========================================  ====================================
+Register                                    Change
+==========================================  ====================================
+``u_isp_rx.ready_q``, ``between``           close of an open port while RUN is 0
+``u_csr.axil_bvalid``, ``axil_bresp``       response of a coefficient access
+``u_csr.write_state``                       wait state of a coefficient access
+``u_csr.commit_toggle``, ``read_toggle``    request of a coefficient access
+``u_csr_core.quiet`` (new)                  no stripe in progress
+==========================================  ====================================
 
 The new register is the scan flip-flop of its synthesized cell. It is clocked
 from the leaf of ``u_csr_core.coef_addr[1]``, takes that register's scan
@@ -55,7 +55,65 @@ registers, the length of the longest chains of 1.0, so the shift time is
 unchanged and the core_clk chains stay within one register of each other. The scan shift simulation through all 16 chains passes on
 the ECO netlist.
 
-3. Runs
+3. Tests
+--------
+
+The bench patch (``eco/bench.patch``) adds the new cases to the twelve
+existing runs of the top-level bench and to the unit benches of the receiver
+and the registers. Each new case was run on 1.0's source, where it fails, and
+on the patched copy, where it passes.
+
+==========================  =============================  ==============================================
+Case                        Where                          Checks
+==========================  =============================  ==============================================
+Sweep around the RUN write  +test=coef                     start-of-stripe beat offered for core edges -4
+                                                           to +6 from ``axil_bvalid`` of the write that
+                                                           clears RUN: taken up to edge 1 with the next
+                                                           commit refused, waiting from edge 2 with the
+                                                           commit accepted; all 11 stripes checked
+                                                           against the model
+Commit against a waiting    +test=coef, +test=reset_cfg    OKAY with STATUS.IDLE at 0, word read back
+packet
+RUN set again               +test=coef, +test=reset_cfg    port opens one edge after ``axil_bvalid``,
+                                                           stripe uses the new word
+cfg_clk reset, port open    +test=reset_cfg                RUN reads 0, a later packet waits, commits pass
+Receiver edges              unit bench input_tb            ``run`` falling against a beat at edges -3 to
+                                                           +4, packets without start of stripe dropped
+Register block              unit bench csr_tb              commit against every stripe state, the check
+                                                           edge of ``quiet`` from -5 to +2, commit after
+                                                           a core reset that drops a stripe
+==========================  =============================  ==============================================
+
+On 1.0 the coef run fails at every sweep point from edge 2 on, and the other
+changed benches fail as these lines show.
+
+::
+
+   ERROR: tb/sru_tb.sv:53: start-of-stripe beat offered for core edge 2 after axil_bvalid of
+          the write clearing RUN was taken at edge 2, it must wait for RUN
+   ERROR: tb/sru_tb.sv:53: COEF_COMMIT after RUN was cleared, start-of-stripe beat offered for
+          core edge 2: SLVERR, OKAY expected
+   ERROR: tb/sru_tb.sv:53: write of 00000000 to COEF_COMMIT answered SLVERR, OKAY expected
+   ERROR: tb/sru_tb.sv:53: isp_tready rose at core edge 10 after cfg_rst_n fell, with RUN at 0
+          since the reset
+   ERROR: tests/unit/input_tb.sv:148: input_tb: port open at edge 1 after run fell, beat offered
+          for edge 2
+   ERROR: tests/unit/csr_tb.sv:237: stripe_busy 0, isp_active 0, isp_waiting 1: commit and
+          read-back should get OKAY
+
+On the patched copy all twelve runs end in BENCH PASS (the coef run in 3.2 s
+and reset_cfg in 1.6 s of the simulator), also from random start states with
+seeds 1 to 5, and both unit benches pass. The check-edge sweep of csr_tb was
+also run with its boundary moved one edge either way, and failed with 25
+errors each time. The sweep's log shows both outcomes::
+
+   RUN cleared, start-of-stripe beat offered for core edge 1: taken at edge 1, commit SLVERR
+   RUN cleared, start-of-stripe beat offered for core edge 2: waits, commit OKAY
+
+The sign-off command's bench, coverage and mutants checks on the patched copy
+run in CI and in the whole run (section 7).
+
+4. Runs
 -------
 
 The first route left one setup miss and three hold misses, and five slew
@@ -82,7 +140,7 @@ cell has moved. The new register first took ``scan_en`` straight from the
 port, which missed hold by 110 ps in shift mode, and now takes the buffered
 net of its neighbour.
 
-4. Size of the change
+5. Size of the change
 ---------------------
 
 The sign-off command's frozen check compares the layout with 1.0's routed DEF
@@ -107,11 +165,11 @@ nets_rerouted       360    196
 The stage's own count of rerouted nets is 138: the frozen check also counts
 nets that the router rewired beside them.
 
-5. Timing before and after
+6. Timing before and after
 --------------------------
 
 The next table gives the sign-off slacks of 1.0 (run signoff_release) and of
-1.1 (section 6).
+1.1 (section 7).
 
 ===========================  ======================  ======================
 Slack (ps)                   1.0                     1.1
@@ -128,7 +186,7 @@ copied cone reaches in fewer stages than 1.0's did. Its +5.7 ps at FF is 4.9
 ps below 1.0's worst hold, and 2.2 ps above the flow's figure of +3.5 ps, which
 the stage's repair margin of 3 ps allowed for.
 
-6. Sign-off
+7. Sign-off
 -----------
 
 The whole run of the ECO configuration with ``--record`` was made on the
@@ -163,7 +221,7 @@ The scan shift through all 16 chains and the four-state reset simulation pass
 on the ECO netlist. IR drop is 1.77% on VDD and 1.69% on VSS, and power at
 the workload 207.7 mW, as in 1.0.
 
-7. Close-ups
+8. Close-ups
 ------------
 
 The changed region lies at the north edge beside the AXI4-Lite pins, where the
@@ -183,7 +241,7 @@ west edge, outside the close-up.
 .. image:: images/eco1_final.png
    :width: 480
 
-8. Not checked
+9. Not checked
 --------------
 
 The SAT proofs of the patch script stop at the units that the patch touches.
