@@ -64,7 +64,24 @@ figures applies to them.
 2. Continuous integration
 -------------------------
 
-The test target ran on a clean clone of commit 34c07ef with an empty build
+The test target of release 1.1 ran on a clean clone of commit bbeb79d with an
+empty build folder and an empty home folder (``.ci/run``) and passed in 1,678 s
+(28.0 minutes). Besides 1.0's flow and checks it runs the patched unit benches
+and the sign-off command's bench, coverage and mutants on the patched copy
+(``--only lock,design,bench,coverage,mutants`` under ``signoff/sru_eco1.toml``,
+about 7 minutes). The ECO stage of 1.1 runs in ``make signoff`` alone, because
+with it CI would pass the 30-minute aim: the patched synthesis takes 15 s, the
+patch plan 30 s, the ECO stage 4 minutes, its GDS and own checks about 3, and
+its equivalence proof and the rejection of a one-gate mutant about 4 minutes
+each.
+
+Two rebuilds of 1.0's database from the same files, one in the working copy
+(from the files of commit 4b5ed2b, whose 1.0 flow is unchanged since) and one in that clean clone, gave the same routed
+DEF and the same routed netlist, byte for byte (MD5 ef616f2e... and
+e9c0c0b9...), so the ECO starts from the same database however it is
+rebuilt. Their GDS files differ, and the cause was not traced.
+
+For release 1.0, the test target ran on a clean clone of commit 34c07ef with an empty build
 folder and an empty home folder, as the first part of ``make signoff``: the
 model's tests, the unit benches, the bench with coverage and mutants, every
 bench run from random start states, the flow through the ECO stage, the GDS,
