@@ -212,6 +212,21 @@ figures of ``sru_eco1`` into ``runs/signoff.csv``.
    PASS  goals        10 of 10 items passed, 0 s
    SIGNOFF PASS sru_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release run was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean
+clone of commit f47c84b with an empty build folder. It rebuilt 1.0 (the same
+routed DEF as the working copy), applied the ECO (the same ECO DEF), and ended
+in SIGNOFF PASS with 30 checks passed, among them frozen, goals and record
+(20 of 20 figures within the record).
+
+::
+
+   PASS  frozen       7 of 7 items passed, 707 s
+   PASS  slack        36 of 36 items passed, 1804 s
+   PASS  routing      6 of 6 items passed, 3346 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sru_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Coverage on the patched copy is 99.4% of lines and 98.6% of branches, and the
 mutation draw catches 26 of 30 and 20 of 20, with the same four survivors as
 1.0 (run mutants), none of them in the patched units. The project's
