@@ -28,7 +28,7 @@ test: model-test unit bench bench-random place check check-fails early eco check
 
 # Everything from a clean checkout to the whole sign-off run of release 1.1,
 # the ECO on 1.0's database. SIGNOFF_ARGS can add --record or --release.
-signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails
+signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails gds-repeat
 	signoff run signoff/sru_eco1.toml $(SIGNOFF_ARGS)
 
 model-test:

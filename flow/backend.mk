@@ -36,11 +36,13 @@ $(FINAL)/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(BACKEND) $(SDC)
 # -----------------------------------------------------------------------------
 # GDS on the seven-layer stack
 # -----------------------------------------------------------------------------
-# The memories have no layout and stay black boxes.
+# The memories have no layout and stay black boxes. $(call gds_merge,DEF,GDS[,SCRIPT])
+gds_merge = python3 $(if $(3),$(3),flow/gds.py) --def $(1) --tech $(BUILD)/platform/asap7_7m.lyt \
+  --cells $(CELL_GDS) --top $(TOP) --black-boxes 'fakeram_.*' --out $(2)
+
 $(BUILD)/gds/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds.py $(PLATFORM)
 	mkdir -p $(@D)
-	python3 flow/gds.py --def $(FINAL)/$(TOP).def --tech $(BUILD)/platform/asap7_7m.lyt \
-	  --cells $(CELL_GDS) --top $(TOP) --black-boxes 'fakeram_.*' --out $@
+	$(call gds_merge,$(FINAL)/$(TOP).def,$@)
 
 # -----------------------------------------------------------------------------
 # Checks of the final layout
@@ -81,6 +83,14 @@ gate-reset: $(GATE_CELLS) $(FINAL)/$(TOP).odb tests/gate/reset_x_tb.sv
 backend-check-fails: $(GATE_CELLS) $(GATE_DIR)/scan_chains.svh
 	mkdir -p $(BUILD)/tests
 	python3 tests/cases/layer_check/make_gds.py --bad $(BUILD)/tests/layers_bad.gds
+	python3 tests/cases/gds_compare/make_gds.py $(BUILD)/tests/compare.gds
+	python3 tests/cases/gds_compare/make_gds.py --stamped $(BUILD)/tests/compare_stamped.gds
+	python3 tests/cases/gds_compare/make_gds.py --moved $(BUILD)/tests/compare_moved.gds
+	python3 scripts/gds_records.py $(BUILD)/tests/compare.gds $(BUILD)/tests/compare_stamped.gds; test $$? -eq 1
+	python3 scripts/gds_records.py $(BUILD)/tests/compare.gds $(BUILD)/tests/compare_moved.gds; test $$? -eq 1
+	python3 scripts/gds_xor.py $(BUILD)/tests/compare.gds $(BUILD)/tests/compare_stamped.gds --top compare_case
+	python3 scripts/gds_xor.py $(BUILD)/tests/compare.gds $(BUILD)/tests/compare_moved.gds --top compare_case; \
+	  test $$? -eq 1
 	python3 scripts/check_layers.py $(BUILD)/tests/layers_bad.gds; test $$? -eq 1
 	python3 tests/cases/strap_check/make_def.py --bad $(BUILD)/tests/straps_bad.def
 	python3 scripts/check_straps.py --def $(BUILD)/tests/straps_bad.def --tech-lef $(PLATFORM); test $$? -eq 1

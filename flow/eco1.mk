@@ -73,8 +73,52 @@ eco1-gds: $(ECO1)/gds/$(TOP).gds
 
 $(ECO1)/gds/$(TOP).gds: $(ECO1_FINAL)/$(TOP).odb flow/gds.py $(PLATFORM)
 	mkdir -p $(@D)
-	python3 flow/gds.py --def $(ECO1_FINAL)/$(TOP).def --tech $(BUILD)/platform/asap7_7m.lyt \
-	  --cells $(CELL_GDS) --top $(TOP) --black-boxes 'fakeram_.*' --out $@
+	$(call gds_merge,$(ECO1_FINAL)/$(TOP).def,$@)
+
+# -----------------------------------------------------------------------------
+# Repeatability of both releases' GDS
+# -----------------------------------------------------------------------------
+# A second merge of each routed DEF must give the same bytes. The XOR compares
+# each GDS, layer by layer, with one merged by the GDS step of the commit
+# GDS_REFERENCE (1.1's release commit, whose step also made 1.0's GDS).
+GDS_REPEAT    := $(BUILD)/gds-repeat
+GDS_XOR       := $(BUILD)/gds-xor
+GDS_REFERENCE ?= f47c84b
+GDS_RELEASES   = 1.0:$(FINAL)/$(TOP).def:$(BUILD)/gds/$(TOP).gds \
+                 1.1:$(ECO1_FINAL)/$(TOP).def:$(ECO1)/gds/$(TOP).gds
+
+.PHONY: gds-repeat gds-xor
+
+gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds
+	rm -rf $(GDS_REPEAT)
+	mkdir -p $(GDS_REPEAT)
+	for release in $(GDS_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  ( $(call gds_merge,$$2,$(GDS_REPEAT)/$(TOP)_$$1.gds) > $(GDS_REPEAT)/$$1.log 2>&1 \
+	    && cmp $$3 $(GDS_REPEAT)/$(TOP)_$$1.gds && echo "release $$1: same bytes" \
+	    || echo "release $$1: FAIL" ) & \
+	done; wait
+	sha256sum $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(GDS_REPEAT)/*.gds | tee $(GDS_REPEAT)/sha256.txt
+	for release in $(GDS_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); cmp $$3 $(GDS_REPEAT)/$(TOP)_$$1.gds || exit 1; \
+	done
+
+gds-xor: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds
+	rm -rf $(GDS_XOR)
+	mkdir -p $(GDS_XOR)
+	git show $(GDS_REFERENCE):flow/gds.py > $(GDS_XOR)/gds.py
+	for release in $(GDS_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  ( $(call gds_merge,$$2,$(GDS_XOR)/$(TOP)_$$1.gds,$(GDS_XOR)/gds.py) > $(GDS_XOR)/$$1.log 2>&1 \
+	    && python3 scripts/gds_xor.py $$3 $(GDS_XOR)/$(TOP)_$$1.gds --top $(TOP) --threads 4 \
+	         --report $(GDS_XOR)/xor_$$1.txt > $(GDS_XOR)/xor_$$1.log 2>&1; \
+	    echo "release $$1: exit $$?" > $(GDS_XOR)/status_$$1.txt ) & \
+	done; wait
+	sha256sum $(GDS_XOR)/*.gds | tee $(GDS_XOR)/sha256.txt
+	for release in $(GDS_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); cat $(GDS_XOR)/status_$$1.txt; tail -n 1 $(GDS_XOR)/xor_$$1.txt; \
+	  grep -qx "release $$1: exit 0" $(GDS_XOR)/status_$$1.txt || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Checks of the ECO layout

@@ -82,5 +82,10 @@ if empty:
 # -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
-layout.write(args.out)
+# KLayout stamps the library and every cell with the time of writing. Those
+# dates are left out, so that one DEF always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds: {args.out} with {len(masters)} cells under {args.top}")

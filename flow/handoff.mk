@@ -1,11 +1,11 @@
 # =============================================================================
 # handoff.mk : views of the routed block for chip integration
 # =============================================================================
-# Release 1.1 by default, from the ECO database and its sign-off run. Release
-# 1.0's views come with HANDOFF_RELEASE=1.0 HANDOFF_STAGE=eco
+# Release 1.1.1 by default, 1.1's design from the ECO database and its sign-off
+# run. Release 1.0's views come with HANDOFF_RELEASE=1.0 HANDOFF_STAGE=eco
 # HANDOFF_GDS=build/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru.
 HANDOFF          = $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 1.1.1
 HANDOFF_STAGE   ?= eco1/final
 HANDOFF_GDS     ?= $(BUILD)/eco1/gds/$(TOP).gds
 SIGNOFF_RUN     ?= $(BUILD)/signoff/sru_eco1
