@@ -173,12 +173,20 @@ leaves a case unchecked.
 |      | later commit and the CPU would     |          | during it anyway.                    |                                    |
 |      | poll forever.                      |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
-| R21  | A cfg_clk reset returns ROWS, the  | medium   | The reset acts like a write of the   | +test=reset_cfg (port open at the  |
-|      | taps and RUN at one edge, and a    |          | reset values at that edge (interface | reset, later packet waits); the    |
-|      | start-of-stripe beat at that edge  |          | 9.5 and 10.2), so the outcome is     | beat inside the window is not run  |
-|      | or the next still starts a stripe, |          | stated. The window of two core_clk   |                                    |
-|      | with values that the draft left    |          | edges stays, because the change      |                                    |
-|      | undefined.                         |          | closes the port through RUN.         |                                    |
+| R21  | A cfg_clk reset returns ROWS, the  | medium   | The reset acts like a write of the   | +test=reset_cfg sweeps the reset   |
+|      | taps and RUN at one edge, and a    |          | reset values at that edge (interface | edge from three core_clk edges     |
+|      | start-of-stripe beat at that edge  |          | 9.5 and 10.2), so the outcome is     | before to three after a            |
+|      | or the next still starts a stripe, |          | stated. The window of two core_clk   | start-of-stripe beat is offered. A |
+|      | with values that the draft left    |          | edges stays, because the change      | beat at the reset edge or the next |
+|      | undefined.                         |          | closes the port through RUN.         | starts with the reset values,      |
+|      |                                    |          |                                      | later ones wait for RUN and use    |
+|      |                                    |          |                                      | the values written after it, and   |
+|      |                                    |          |                                      | earlier ones start with each       |
+|      |                                    |          |                                      | register old or reset. The         |
+|      |                                    |          |                                      | sign-off configuration's faults    |
+|      |                                    |          |                                      | cfg_reset_keeps_port and           |
+|      |                                    |          |                                      | cfg_reset_closes_late fail the     |
+|      |                                    |          |                                      | run.                               |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R22  | The port opening condition named   | low      | The condition reads the previous     | +test=reset_core, +test=reset_all  |
 |      | the end of the previous stripe     |          | stripe, if one has started since the |                                    |

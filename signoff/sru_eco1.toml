@@ -115,6 +115,19 @@ except = [
 ]
 reason = "the patch adds the register u_csr_core.quiet on a clock leaf and removes the 1.0 fan-in of the registers whose next state it changes"
 
+# The cfg_clk reset run must catch a patched copy in which the reset leaves an
+# open ISP port open, and its sweep one in which the port closes two core_clk
+# edges late (interface 4.2 and 9.5)
+[[fault]]
+name  = "cfg_reset_keeps_port"
+build = "patch -p1 -d build/eco1/src < tests/cases/faults/cfg_reset_keeps_port.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+name  = "cfg_reset_closes_late"
+build = "patch -p1 -d build/eco1/src < tests/cases/faults/cfg_reset_closes_late.patch"
+fails = "bench:run/test=reset_cfg"
+
 # Targets of the ECO, derived from the patch's size in the run record
 [[goal]]
 figure = "cells_moved"
