@@ -64,6 +64,15 @@ figures applies to them.
 2. Continuous integration
 -------------------------
 
+CI runs the test target three targets at a time (``make test -j 3
+--output-sync=target``), because the flow's stages and the benches under the
+sign-off command do not depend on each other. On a clean clone of commit
+cb18fb7 with an empty build folder and an empty home folder it passed in
+1,357 s (22.6 minutes). The same target, run one target at a time, had taken
+2,156 s on the CI machine for the landing of release 1.1 and 1,678 s here.
+The chain from synthesis through the ECO stage and the equivalence proof is
+now the longest part.
+
 The test target of release 1.1 ran on a clean clone of commit bbeb79d with an
 empty build folder and an empty home folder (``.ci/run``) and passed in 1,678 s
 (28.0 minutes). Besides 1.0's flow and checks it runs the patched unit benches
@@ -79,7 +88,8 @@ Two rebuilds of 1.0's database from the same files, one in the working copy
 (from the files of commit 4b5ed2b, whose 1.0 flow is unchanged since) and one in that clean clone, gave the same routed
 DEF and the same routed netlist, byte for byte (MD5 ef616f2e... and
 e9c0c0b9...), so the ECO starts from the same database however it is
-rebuilt. Their GDS files differ, and the cause was not traced.
+rebuilt. Their GDS files differed only in the dates that the writer put into
+the file, and the GDS step now leaves them out (run release_1_1_1, section 2).
 
 For release 1.0, the test target ran on a clean clone of commit 34c07ef with an empty build
 folder and an empty home folder, as the first part of ``make signoff``: the
