@@ -396,8 +396,8 @@ rest on these views and are therefore estimates.
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the
 1.0 layout (run eco1). Ports, pin places, outline, supply straps, clock trees,
 memories and budgets are the same, and no cell of 1.0 has moved. The
-hand-off views of ``make handoff`` are those of 1.1, and their manifest names
-the release.
+hand-off views of ``make handoff`` are those of 1.1's design, and their
+manifest names the release (1.1.1, section 11).
 
 10.1 What changed for the SoC
 -----------------------------
@@ -432,3 +432,51 @@ their reset values and abandons the access in progress without a response.
 The load then starts again from step 1. A core reset leaves the stores as they
 are, and a commit that it cuts writes the word into every lane or into none
 (interface, section 10.5).
+
+11. Release 1.1.1
+=================
+
+Release 1.1.1 is release 1.1's design with its hand-off views, built from a
+release build (run release_1_1_1). The routed DEF and the netlist are 1.1's
+files, and the GDS has the same geometry as 1.1's on every layer. Only the
+GDS file's dates differ: the GDS step now writes them as zero, so that a GDS
+merged again from the same DEF has the same bytes and can be matched to its
+sign-off run by checksum.
+
+The views and their SHA-256 checksums are given in the next table, as the
+manifest of release 1.1.1 lists them.
+
+====================  ===========  ================================================================
+View                  Bytes        SHA-256
+====================  ===========  ================================================================
+sru_top.gds           201,614,194  0ca68bd623253bff49996620df7694c35cebf5664634132f01c320f7f6a9cdd2
+sru_top.lef                70,988  6f617f00126fc7ccd1726c470b103bd44b79d928a40ffcd690d6ac7d3300222c
+sru_top.v              17,625,765  58feb908eaaa80f87c24d916a9650b04246137e16170f95fa4164c750a093f19
+sru_top_SS.lib          1,122,547  66072b2967a856905909d8514026421b519a9575921878b542bc9b9c72e0946d
+sru_top_TT.lib          1,103,613  d2af4a0268e0a3df4fe8ceda82bb1713a6fd3de1a6fd731e4a8227fa4cad8073
+sru_top_FF.lib          1,123,861  77f5fcd65902f58d7090f488efc410d03c27bd047e4811f3c4dd1967ef7d8602
+sru_top_SS.spef       232,354,132  1ddee5b89fce5dc881437e78547ca720bb39095f528f49e712f40fe44bd64048
+sru_top_TT.spef       232,354,132  1ddee5b89fce5dc881437e78547ca720bb39095f528f49e712f40fe44bd64048
+sru_top_FF.spef       232,354,132  1ddee5b89fce5dc881437e78547ca720bb39095f528f49e712f40fe44bd64048
+sru_top_func_SS.sdc       133,266  cdf4af79690d526229874d9be8a19382b4cf42400e898cbcf4b51cbf3077b5f3
+sru_top_func_TT.sdc       133,235  4ba348ec2c5b14f26ec3403c99f2e3f303f02998281b3e400a606f558e8e7ed4
+sru_top_func_FF.sdc       133,202  ea6e28785a35ea7677394cea473f7d9f68cc552ded30da892acda46e78fd7359
+sru_top_shift_SS.sdc      132,546  eef9685c86bb2586ae6402da90b4332302d495100a6c2b557b80d0fdf8bc5fad
+sru_top_shift_TT.sdc      132,515  1568b82779d60fb8662f9fbdb2f9be1aeb290f2caff95877ef307c84cccb4416
+sru_top_shift_FF.sdc      132,482  9068e302b59dd0a390a2e35b979d02e546fdd6dd0eadd216b73c34de1f439ea8
+sru_top_signoff.txt         7,191  bf9deb469a04ba541c12290ff6314041639d583ddc160bb7c9fe7e1ddc6c222d
+====================  ===========  ================================================================
+
+The GDS that sign-off read has the checksum of the hand-off GDS, which the
+hand-off itself requires before it writes the manifest. To check a received
+hand-off against its manifest, the checksum column of the file table can be
+fed to ``sha256sum`` in the hand-off folder::
+
+   awk 'table && NF >= 3 { print $3 "  " $1 } /^file +bytes/ { table = 1 }' manifest.txt | sha256sum -c
+
+Every line must end in OK. The manifest itself is not in its own table, so
+its checksum is given here (SHA-256 a536fa69d2ab8655cd7b78e9a8ddcea1648ae0879e1e8bf6d736c49b888c4940). A GDS rebuilt
+from the routed DEF by ``make eco1-gds`` gives the same checksum, and a
+layer-by-layer XOR against the hand-off GDS (``scripts/gds_xor.py``) must show
+no difference on any of its 39 layers.
+

@@ -34,6 +34,7 @@ signoff_release            sign-off     +3.9      0.0       +10.6   --          
 eco1, first route          ECO 1.1      -15.4     -15.4     -9.4    --          0      --
 eco1                       ECO 1.1      +3.1      0.0       +3.5    --          0      21,685
 eco1, record run           sign-off     +3.6      0.0       +5.7    --          0      21,388
+release_1_1_1              sign-off     +3.6      0.0       +5.7    --          0      21,388
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -49,7 +50,8 @@ and its placement is the one of the row above. ``runs/signoff.csv`` is the
 sign-off command's record file, which only that command writes. The rows of
 run eco1 are release 1.1, the functional ECO on the closing layout: its first
 route before repair, the stage's result, and the whole sign-off run of
-``signoff/sru_eco1.toml``.
+``signoff/sru_eco1.toml``. Run release_1_1_1 is the release run of release 1.1.1, the
+same layout with the GDS written without dates, on a clean clone of a00e1c0.
 
 Run signoff_first is the whole sign-off run on the ECO database of the
 project's own flow, after the floorplan fixes that run first_routes called

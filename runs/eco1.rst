@@ -261,6 +261,6 @@ west edge, outside the close-up.
 
 The SAT proofs of the patch script stop at the units that the patch touches.
 Registers elsewhere are taken as unchanged, which the equivalence proof of the
-whole ECO netlist against the patched source then confirms. No bench run
-takes a start-of-stripe beat inside the two-edge window of a cfg_clk reset
-(review row R21).
+whole ECO netlist against the patched source then confirms. No bench run of
+1.1 takes a start-of-stripe beat inside the two-edge window of a cfg_clk reset
+(review row R21). Release 1.1.1 added that case (run release_1_1_1).
