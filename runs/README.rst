@@ -70,7 +70,8 @@ CI runs the test target three targets at a time (``make test -j 3
 --output-sync=target``), because the flow's stages and the benches under the
 sign-off command do not depend on each other. On a clean clone of commit
 cb18fb7 with an empty build folder and an empty home folder it passed in
-1,357 s (22.6 minutes). The same target, run one target at a time, had taken
+1,357 s (22.6 minutes), and on a clean clone of f6da705, release 1.1.1's
+record with the cfg_clk reset sweep, in 1,119 s (18.7 minutes). The same target, run one target at a time, had taken
 2,156 s on the CI machine for the landing of release 1.1 and 1,678 s here.
 The chain from synthesis through the ECO stage and the equivalence proof is
 now the longest part.
