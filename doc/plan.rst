@@ -841,3 +841,262 @@ A scan shift simulation runs through every chain, and a short four-state
 simulation checks that no control output is unknown after reset. The floorplan
 check (``scripts/check_floorplan.py``), the crossings check and global routing
 cover the rest of the plan, as *Psephite-SRU Design Review* lists.
+
+16. Compact derivative (release 2.0)
+====================================
+
+The compact derivative is release 1.1's design on a smaller outline, with
+spare cells for metal-only changes. Its source is the frozen RTL with the
+patch in ``eco/``, synthesized into the same netlist as release 1.1's patched
+synthesis. Top, clocks, modes, ports, pin sides and order, memories and
+budgets are those of the base. It is laid out anew, with its own floorplan,
+grid, clock trees and routing, from ``flow/settings_compact.tcl``, which reads
+the base's settings and changes only those named in this section. Releases 1.0
+and 1.1 are built from their own settings as before.
+
+16.1 Outline
+------------
+
+The outline follows the base's formula (section 9.1) at 70% starting
+utilization, with the spare cells counted as cells. The sizes are given in the
+next table, from the floorplan report of the patched netlist.
+
+=================================  ============================  ======================================
+Item                               Value                         Derivation
+=================================  ============================  ======================================
+Cells as synthesized               15,933.5 um2                  patched netlist
+Registers                          27,043                        patched netlist
+Scan swap                          1,971.4 um2                   27,043 x 0.0729
+Spare cells                        238.9 um2                     145 clusters of 1.6475 um2
+Macros                             21,067.2 um2                  section 9.1
+Core area                          56,016 um2                    39,211.3 / 0.70
+Core                               299.808 x 186.84 um           346 row pairs, 5,552 sites
+Aspect ratio                       1.605                         299.808 / 186.84
+Die                                301.968 x 189.0 um            core and a 1.08 um margin
+Die area                           57,072 um2                    base 66,103 um2, 13.7% less
+Rows outside macros and halos      29,344 um2                    floorplan DEF
+=================================  ============================  ======================================
+
+The base figures in this section are those of the frozen outline, core
+322.542 x 201.42 um and die 324.702 x 203.58 um (66,103 um2), as the base's
+floorplan report gives them, and not those of the earlier outline of section
+9.1. The outline is fixed in the settings once derived. The base's placed cells
+(18,583 um2 in the closing layout's placement, run closure_out_tready) and the
+spares take 64% of the rows at placement, against 48.5% in the base.
+
+The derivative is signed off by its own configuration,
+``signoff/sru_compact.toml``, with the specification's limits of the base but
+for the base's die area, and one goal of its own: the die area at most that of
+this outline, 57,072 um2. The floorplan and scan check reads the derivative's
+settings, so it holds the floorplan to 70% starting utilization.
+
+16.2 Heights and widths
+-----------------------
+
+The heights through the spine add up as the next table shows.
+
+=============  =================  ==============================================
+Item           Height             Derivation
+=============  =================  ==============================================
+South strip    49.42 um           (186.84 - 88.0) / 2, the spine being centred
+Spine          88.0 um            as in the base
+North strip    49.42 um           as the south strip
+Total          186.84 um          core height
+=============  =================  ==============================================
+
+The tile-map macros stand 42 um tall on the south edge of the core, so 3.4 um
+of rows remain between their halo and the spine's, against 10.7 um in the
+base. The coefficient columns are 172 um tall, which leaves 14.84 um of the
+core height, 7.42 um above and below.
+
+The width falls by 22.73 um, from 322.54 to 299.81 um. The channels in front of the memory pins narrow
+from 12.04 to 9.72 um (180 sites), because the channels were the sparsest
+zones of the base's placement, and the filter zone gives up the rest. The
+widths are compared in the next table, with the base's placed cell area in
+each zone and the density that it gives on the rows of the new outline.
+
+=================================  ========  ========  ===========  ==========  ==========
+Zone                               Base      Compact   Base cells   Density,    Density,
+                                   (um)      (um)      (um2)        base        compact
+=================================  ========  ========  ===========  ==========  ==========
+West channel                       12.04     9.72      626          31%         43%
+Spine (4 channels of read regs)    201.53    192.24    1,405        50%         70%
+North strip (lane 0)               201.53    192.24    5,507        50%         60%
+South strip (lane 1, tile map)     201.53    192.24    3,806        52%         70%
+Filter arrays                      51.41     44.93     6,080        64%         80%
+Coefficient columns and channel    45.52     43.20     584          21%         36%
+Output strip                       12.04     9.72      575          28%         40%
+Total                              322.54    299.81    18,583       48.5%       64%
+=================================  ========  ========  ===========  ==========  ==========
+
+The spine holds 9 macro columns of 16.74 um, 4 channels and 5 back-to-back
+gaps of 0.54 um, which section 9.4 leaves out (9 x 16.74 + 4 x 9.72 + 5 x
+0.54 = 192.24 um). A zone's density is its cells over its rows, with the 2 um
+halos taken off.
+The strips span the spine's width, and the south strip loses about 3,650 um2
+to the tile maps and their halos. No unit is fenced, so the filter arrays and
+lane 1, the densest zones, can spill into the north strip, which has room. The spine channels rise to 70%, because their read registers
+must stand at the macro pins, and their mouths keep the soft blockages of the
+base. The global route at placement judges both.
+
+16.3 Macros and pins
+--------------------
+
+Macros and pins are placed by the base's scripts (sections 9.2 and 10) with
+the narrower channel, so the zones keep their order: the spine of two-high
+columns with the seam strips at its east end, a lane on each side, the
+coefficient columns and the packer at the east, and the tile maps at the
+south-west by the NPU pins. The macros and their places are listed in the
+floorplan report. The pins keep their edges and their shares of each edge, as
+the next table shows for the shorter edges.
+
+=====  =====================  ======  ====================  ==========================
+Edge   Ports                  Pins    Span (um)             Pitch needed
+=====  =====================  ======  ====================  ==========================
+west   ISP stream             77      94.5 to 179.6         77 x 2 x 48 nm = 7.4 um
+west   NPU link               34      9.5 to 75.6           3.3 um
+north  AXI4-Lite              106     45.3 to 138.9         106 x 2 x 48 nm = 10.2 um
+east   output stream          180     66.2 to 122.9         17.3 um
+south  scan ports             33      30.2 to 271.8         3.2 um
+=====  =====================  ======  ====================  ==========================
+
+16.4 Tracks
+-----------
+
+The track capacity over the 299.8 by 186.84 um core is given in the next table,
+with the base's strap ceiling and derating (section 11.2).
+
+=====  ==========  =====  ==========  ======  ======  ========  ======  =========
+Layer  Direction   Pitch  Span        Tracks  Straps  Derating  Usable  Base
+=====  ==========  =====  ==========  ======  ======  ========  ======  =========
+M2     horizontal  36 nm  186.84 um   5,190   13%     45%       2,483   2,666
+M3     vertical    36 nm  299.81 um   8,328   0%      30%       5,830   6,260
+M4     horizontal  48 nm  186.84 um   3,892   0%      25%       2,919   3,146
+M5     vertical    48 nm  299.81 um   6,246   20%     20%       3,997   4,293
+M6     horizontal  64 nm  186.84 um   2,919   20%     20%       1,868   2,013
+M7     vertical    64 nm  299.81 um   4,684   20%     15%       3,185   3,421
+=====  ==========  =====  ==========  ======  ======  ========  ======  =========
+
+The main buses against their tracks are given in the next table.
+
+=============================================  =====  =================  ======  =====
+Bus                                            Bits   Layers and span    Usable  Share
+=============================================  =====  =================  ======  =====
+Window reads and requests, spine to one lane   1,077  M5, M7 over 192.2  4,606   23%
+Half 1 coefficient pins and port beats         446    M6 over 84 um      840     53%
+=============================================  =====  =================  ======  =====
+
+The buses keep their shares of the base, since the spine narrows only by its
+channels and the macros keep their height. In total, the base's global route at
+placement asked for 22.3% of the adjusted capacity (1,676,900 of 7,530,856
+gcell tracks, run closure_out_tready) and 1.21 m of wire. At the
+same wire length over 14% less area the demand rises to about 26%, which the
+global route at placement must confirm with no overflow.
+
+16.5 Power grid
+---------------
+
+The grid keeps the base's straps (section 12), which take 6.3% of the M5
+tracks, 6.8% of M6 and 5.7% of M7 on the new outline, as the grid stage
+reports. The power stays about that of the base, 207.7 mW at the workload
+(release 1.1's sign-off run), on 14% less core area, so the current density
+rises by about 16% on average. The base's drop was 1.77% on VDD and 1.69% on
+VSS with the grid fed from its M7 straps. The worst drop follows the local
+current density, which rises most in the spine channels, by 1.40 times (50%
+to 70% of their rows). Scaled by that, the drop is at most about 2.5% on VDD
+and 2.4% on VSS, within the limit of 3%. The straps are not changed, because a denser grid would
+take signal tracks where the demand rises. The sign-off run measures the drop.
+
+16.6 Clock trees
+----------------
+
+The trees are built as in the base (section 13): core_clk from its north pin
+with SLVT buffers and a bounded skew, the SRAM clock pins on the register tree,
+cfg_clk delayed to core_clk at the crossing registers, and the packer's
+registers clocked about 22 ps after the mean and no leaf past 32 ps. The spare
+flip-flops join the core_clk tree as 145 more sinks among 27,043.
+
+16.7 Spare cells
+----------------
+
+A spare cluster holds the cells that a small functional change needs, such as
+release 1.1's patch of about 50 gates and one register near the register unit
+(run eco1). The cells of one cluster are listed in the next table. All are LVT
+and of sizes that synthesis may use.
+
+=====================  ======  ==========================================
+Cell                   Count   Use
+=====================  ======  ==========================================
+NAND2x1                2       any gate with an inverter
+NOR2x1                 2       any gate with an inverter
+INVx1                  2       polarity
+AOI21x1, AOI22x1       1 each  and-or cones
+OAI21x1, OAI22x1       1 each  or-and cones
+XOR2x2                 1       compares and parity
+BUFx2                  1       a buffer for a longer wire
+SDFHx1                 1       a register with its clock
+TIELOx1                2       ties the inputs low, one a row
+=====================  ======  ==========================================
+
+A cluster has 13 spare cells and two tie cells on two rows, 3.19 by 0.54 um.
+Clusters stand on a regular grid of 21.6 by 16.2 um over the rows, and three
+more inside every spine channel, in the west channel, the coefficient read
+channel and the output strip, spaced at most 30 um along each. Any sampled row
+point that is then still more than 20 um from a cluster gets a cluster of its
+own, so that every row has a cluster within 25 um (Manhattan). The first spare
+stage on this outline placed 111 clusters on the grid, 32 in channels and 2 to
+fill, 145 in all, which is 1,885 spare cells, 1.35% of the base's 139,926
+placed cells, against the required 1,400.
+
+The spares are created after global placement and fixed before detailed
+placement, named ``spare_<cluster>_<index>``. Every input but a register's
+clock is tied low through the tie cell of its row, and no output is connected.
+The spare gates and the tie nets are dont_touch. The spare registers are
+clocked by core_clk from the port, are not dont_touch, so that the tree
+builder balances them, and stay off the scan chains: stitching leaves out
+``spare_*`` by name. Their effects on the checks are given in the next table.
+
+===================  ==========================================================
+Check                Effect of the spares
+===================  ==========================================================
+Scan                 16 chains as in the base, without the spares. The scan
+                     check leaves out ``spare_*`` and still fails on any other
+                     flip-flop off a chain.
+Equivalence          the spares drive nothing, so no output or register of the
+                     design depends on them
+Gate simulation      spare registers hold unknown values from start, which
+                     reach no output
+Constrained check    the spare registers are clocked, and their inputs are
+                     constant
+LVS                  each spare is a cell on its tie net and the supplies,
+                     with its outputs open
+===================  ==========================================================
+
+Within 25 um of a point stand four or five clusters, which hold 44 to 55
+gates and four or five registers. A change of about 50 gates, as release 1.1's
+patch, is therefore the largest that one region can take in metal alone, and
+a larger one uses clusters further away. Every spare register is clocked by
+core_clk. A change that needs a register on cfg_clk or npu_clk (517 and 608
+registers) must move a spare register's clock connection to a leaf of that
+tree in metal, with the skew that gives, or use base cells.
+
+A spare that a metal-only change puts to use drives a load, so the spare check
+fails on it, and the change's own configuration must list it. Such a register
+stays off the chains, because a metal-only change does not stitch.
+
+The project's spare check counts the spares, their reach, their tie-offs,
+their open outputs and that none is on a chain, on the placed DEF in CI and on
+the final DEF in ``make signoff``.
+
+16.8 Build and CI time
+----------------------
+
+CI runs the patched synthesis (about 15 s), the derivative through placement,
+the floorplan and scan check and the spare check on its placed DEF, and the
+early sign-off of the placed layout, beside 1.0's flow. Placement of the base
+took about one minute and its early sign-off a few, so CI is expected to stay
+within the 30-minute aim (the last landing took 1,119 s). The derivative's
+routing is judged by the global route at placement in CI, and is run through
+detailed routing only in ``make signoff``. ``make signoff`` adds the derivative's clock trees,
+routing, repair, GDS, checks and equivalence proof, and signs off the
+derivative.
