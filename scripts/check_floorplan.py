@@ -13,6 +13,9 @@ import tomllib
 ORIENT_ALLOWED = {"N", "S", "FN", "FS"}
 PINS_WEST = {"N", "FS"}
 BUFFER_CELLS = ("BUF", "HB", "INV", "CKINV")
+CLOCK_GATES = ("ICG",)
+SPARE_PREFIX = "spare_"
+ROW_HEIGHT = 0.27
 LIMITS = "signoff/sru.limits.toml"
 
 
@@ -103,6 +106,7 @@ def read_def(path):
         design["components"][name] = {
             "master": master,
             "placed": place is not None,
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
@@ -150,6 +154,13 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
+def area_of(name, component, cells):
+    cell = cells.get(component["master"])
+    if cell is None:
+        raise CheckError(f"{name} has master {component['master']}, which no LEF gives")
+    return cell["width"] * cell["height"]
+
+
 def box_of(component, cells):
     cell = cells[component["master"]]
     width, height = cell["width"], cell["height"]
@@ -162,23 +173,28 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_utilization(design, cells, settings, faults, notes):
+def check_utilization(design, placed, cells, settings, faults, notes):
     x0, y0, x1, y1 = core_box(design)
-    core_height = max(row[1] for row in design["rows"]) + 0.27 - y0
+    core_height = max(row[1] for row in design["rows"]) + ROW_HEIGHT - y0
     core_area = (x1 - x0) * core_height
     used = 0.0
     for name, component in design["components"].items():
-        cell = cells.get(component["master"])
-        if cell is None:
-            raise CheckError(f"{name} has master {component['master']}, which no LEF gives")
+        area = area_of(name, component, cells)
         if component["master"].startswith("TAPCELL"):
             continue
-        used += cell["width"] * cell["height"]
+        used += area
+
+    # Spare cells join after global placement, so only the placed DEF has them
+    spares = [(name, component) for name, component in placed["components"].items()
+              if name.startswith(SPARE_PREFIX) and name not in design["components"]]
+    used += sum(area_of(name, component, cells) for name, component in spares)
     utilization = used / core_area
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
     notes.append(f"utilization at floorplan {100 * utilization:.1f}% "
                  f"(target {100 * target:.0f} +/- {100 * tolerance:.0f})")
+    if spares:
+        notes.append(f"utilization counts {len(spares)} spare and tie cells of the placed DEF")
     if abs(utilization - target) > tolerance + 1e-9:
         faults.append(f"utilization {100 * utilization:.1f}% is off the target {100 * target:.0f}%")
 
@@ -187,7 +203,7 @@ def check_macros(design, cells, settings, faults, notes):
     halo = float(settings["macro_halo"])
     channel = float(settings["pin_channel"])
     core = core_box(design)
-    core = (core[0], core[1], core[2], max(row[1] for row in design["rows"]) + 0.27)
+    core = (core[0], core[1], core[2], max(row[1] for row in design["rows"]) + ROW_HEIGHT)
     macros = {name: component for name, component in design["components"].items()
               if cells[component["master"]]["class"] == "BLOCK"}
     if not macros:
@@ -278,15 +294,13 @@ def check_layers(design, layers, settings, limits, faults, notes):
         faults.append(f"the layout draws on {' '.join(wrong)}")
 
 
-def check_chains(design, cells, settings, clocks, faults, notes):
-    count = int(settings["scan_chain_count"])
-    if len(clocks) != count:
-        faults.append(f"{len(clocks)} chain clocks planned for {count} chains")
-    sync_pattern = "*u_sync*stage1*"
+def connect(design, cells):
     loads = {}
     driver = {}
+    net_of = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
+            net_of[(inst, pin)] = net
             if inst == "PIN":
                 if design["pins"].get(pin, {}).get("direction", "INPUT") == "INPUT":
                     driver[net] = ("PIN", pin)
@@ -301,25 +315,31 @@ def check_chains(design, cells, settings, clocks, faults, notes):
                 driver[net] = (inst, pin)
             else:
                 loads.setdefault(net, []).append((inst, pin))
-    net_of = {}
-    for net, terms in design["nets"].items():
-        for inst, pin in terms:
-            net_of[(inst, pin)] = net
+    return {"driver": driver, "loads": loads, "net_of": net_of}
 
+
+def clock_port(design, links, inst):
+    net = links["net_of"].get((inst, "CLK"))
+    for _ in range(64):
+        if net is None or net not in links["driver"]:
+            return None
+        source, pin = links["driver"][net]
+        if source == "PIN":
+            return pin
+        cell = design["components"][source]["master"]
+        if cell.startswith(CLOCK_GATES):
+            net = links["net_of"].get((source, "CLK"))
+        elif cell.startswith(BUFFER_CELLS):
+            net = links["net_of"].get((source, "A"))
+        else:
+            return None
+    return None
+
+
+def walk_chains(design, links, count, faults):
+    """Members of each chain from its scan_in port, as (chain, members)."""
     def master(inst):
         return design["components"][inst]["master"]
-
-    def clock_of(inst):
-        net = net_of.get((inst, "CLK"))
-        for _ in range(64):
-            if net is None or net not in driver:
-                return None
-            source, pin = driver[net]
-            if source == "PIN":
-                return pin
-            cell = master(source)
-            net = net_of.get((source, "CLK")) if cell.startswith("ICG") else net_of.get((source, "A"))
-        return None
 
     def next_stops(net):
         found = []
@@ -330,25 +350,18 @@ def check_chains(design, cells, settings, clocks, faults, notes):
             if current in seen:
                 continue
             seen.add(current)
-            for inst, pin in loads.get(current, []):
+            for inst, pin in links["loads"].get(current, []):
                 if inst == "PIN" and pin.startswith("scan_out"):
                     found.append(("PIN", pin))
                 elif inst != "PIN" and pin == "SI":
                     found.append((inst, pin))
                 elif inst != "PIN" and master(inst).startswith(BUFFER_CELLS) and pin == "A":
-                    out = net_of.get((inst, "Y"))
+                    out = links["net_of"].get((inst, "Y"))
                     if out:
                         queue.append(out)
         return found
 
-    scan_cells = {name for name, component in design["components"].items()
-                  if component["master"].startswith("SDF")}
-    plain = [name for name, component in design["components"].items()
-             if component["master"].startswith("DFF")]
-    if plain:
-        faults.append(f"{len(plain)} registers are not scan flip-flops, such as {plain[0]}")
     in_chain = set()
-    lengths = {}
     for chain in range(count):
         port = f"scan_in[{chain}]"
         if port not in design["pins"]:
@@ -369,8 +382,29 @@ def check_chains(design, cells, settings, clocks, faults, notes):
                 faults.append(f"chain {chain} meets {inst} twice")
                 break
             members.append(inst)
-            stops = next_stops(net_of.get((inst, "QN")))
-        domains = {clock_of(inst) for inst in members}
+            stops = next_stops(links["net_of"].get((inst, "QN")))
+        in_chain.update(members)
+        yield chain, members
+
+
+def check_chains(design, cells, settings, clocks, faults, notes):
+    count = int(settings["scan_chain_count"])
+    if len(clocks) != count:
+        faults.append(f"{len(clocks)} chain clocks planned for {count} chains")
+    sync_pattern = "*u_sync*stage1*"
+    links = connect(design, cells)
+
+    # Spare flip-flops hold no state and stay off the chains
+    scan_cells = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF") and not name.startswith(SPARE_PREFIX)}
+    plain = [name for name, component in design["components"].items()
+             if component["master"].startswith("DFF")]
+    if plain:
+        faults.append(f"{len(plain)} registers are not scan flip-flops, such as {plain[0]}")
+    in_chain = set()
+    lengths = {}
+    for chain, members in walk_chains(design, links, count, faults):
+        domains = {clock_port(design, links, inst) for inst in members}
         planned = clocks[chain] if chain < len(clocks) else None
         if len(domains) > 1:
             faults.append(f"chain {chain} mixes the clocks {' '.join(sorted(str(d) for d in domains))}")
@@ -392,6 +426,15 @@ def check_chains(design, cells, settings, clocks, faults, notes):
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+def report(script, notes, faults):
+    for note in notes:
+        print(f"note: {note}")
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    print(f"{script}: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -416,7 +459,7 @@ def main():
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
 
-        check_utilization(floorplan, cells, settings, faults, notes)
+        check_utilization(floorplan, placed, cells, settings, faults, notes)
         boxes, halo = check_macros(placed, cells, settings, faults, notes)
         check_keep_outs(placed, cells, boxes, halo, faults)
         check_pins(placed, settings, faults)
@@ -426,12 +469,7 @@ def main():
         print(f"check_floorplan: cannot check: {error}")
         return 2
 
-    for note in notes:
-        print(f"note: {note}")
-    for fault in faults:
-        print(f"FAIL: {fault}")
-    print(f"check_floorplan: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
-    return 1 if faults else 0
+    return report("check_floorplan", notes, faults)
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 72160 62160 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1296 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 60750 FS DO 1296 BY 1 STEP 54 0 ;
-COMPONENTS 9 ;
+COMPONENTS 11 ;
     - u_line_buffer.g_luma\[0\].u_ram.u_macro fakeram_256x64 + FIXED ( 2000 2000 ) W ;
     - u_line_buffer.g_luma\[1\].u_ram.u_macro fakeram_256x64 + FIXED ( 50000 30000 ) N ;
     - u_tile_map.g_bank\[0\].u_ram.u_macro fakeram_256x64 + FIXED ( 40000 10000 ) FN ;
@@ -18,6 +18,8 @@ COMPONENTS 9 ;
     - core_scan SDFHx1_ASAP7_75t_L + PLACED ( 21000 50000 ) N ;
     - npu_scan SDFHx1_ASAP7_75t_L + PLACED ( 22000 50000 ) N ;
     - u_sync.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 23000 50000 ) N ;
+    - core_stray SDFHx1_ASAP7_75t_L + PLACED ( 24500 50000 ) N ;
+    - spare_0_0 SDFHx1_ASAP7_75t_L + FIXED ( 26000 50000 ) N ;
     - PHY_TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 6 ;
@@ -35,7 +37,7 @@ PINS 6 ;
       + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + PLACED ( 26000 42 ) N ;
 END PINS
 NETS 7 ;
-    - core_clk ( PIN core_clk ) ( core_scan CLK ) ( u_sync.stage1 CLK ) ( core_q CLK ) + USE CLOCK ;
+    - core_clk ( PIN core_clk ) ( core_scan CLK ) ( u_sync.stage1 CLK ) ( core_q CLK ) ( core_stray CLK ) ( spare_0_0 CLK ) + USE CLOCK ;
     - npu_clk ( PIN npu_clk ) ( npu_scan CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( halo_buffer A ) + USE SIGNAL ;
     - chain_a ( halo_buffer Y ) ( core_scan SI ) + USE SIGNAL
