@@ -24,12 +24,13 @@ all: place check
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
 test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
-      equiv equiv-fails eco1-unit eco1-bench
+      equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early
 
-# Everything from a clean checkout to the whole sign-off run of release 1.1,
-# the ECO on 1.0's database. SIGNOFF_ARGS can add --record or --release.
-signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails gds-repeat
-	signoff run signoff/sru_eco1.toml $(SIGNOFF_ARGS)
+# Everything from a clean checkout to the whole sign-off run of release 2.0,
+# the compact derivative, with releases 1.0 and 1.1 rebuilt on the way.
+# SIGNOFF_ARGS can add --record or --release.
+signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat
+	signoff run signoff/sru_compact.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -161,6 +162,9 @@ include flow/handoff.mk
 
 # Release 1.1, the patched copy and its ECO on the routed database
 include flow/eco1.mk
+
+# Release 2.0, the compact derivative with spare cells
+include flow/compact.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads
 include tools/equivalence.mk

@@ -1,7 +1,12 @@
 # =============================================================================
 # common.tcl : loading and saving of the layout stages
 # =============================================================================
-source flow/settings.tcl
+# The derivative's settings file sources the base's and overrides some
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set_thread_count $thread_count
 
 proc load_libraries {} {

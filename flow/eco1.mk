@@ -78,7 +78,7 @@ $(ECO1)/gds/$(TOP).gds: $(ECO1_FINAL)/$(TOP).odb flow/gds.py $(PLATFORM)
 # -----------------------------------------------------------------------------
 # Repeatability of both releases' GDS
 # -----------------------------------------------------------------------------
-# A second merge of each routed DEF must give the same bytes. The XOR compares
+# A second merge of each release's routed DEF must give the same bytes. The XOR compares
 # each GDS, layer by layer, with one merged by the GDS step of the commit
 # GDS_REFERENCE (1.1's release commit, whose step also made 1.0's GDS).
 GDS_REPEAT    := $(BUILD)/gds-repeat
@@ -86,20 +86,22 @@ GDS_XOR       := $(BUILD)/gds-xor
 GDS_REFERENCE ?= f47c84b
 GDS_RELEASES   = 1.0:$(FINAL)/$(TOP).def:$(BUILD)/gds/$(TOP).gds \
                  1.1:$(ECO1_FINAL)/$(TOP).def:$(ECO1)/gds/$(TOP).gds
+GDS_REPEATED   = $(GDS_RELEASES) 2.0:$(BUILD)/compact/eco/$(TOP).def:$(BUILD)/compact/gds/$(TOP).gds
 
 .PHONY: gds-repeat gds-xor
 
-gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds
+gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds
 	rm -rf $(GDS_REPEAT)
 	mkdir -p $(GDS_REPEAT)
-	for release in $(GDS_RELEASES); do \
+	for release in $(GDS_REPEATED); do \
 	  set -- $$(echo $$release | tr : ' '); \
 	  ( $(call gds_merge,$$2,$(GDS_REPEAT)/$(TOP)_$$1.gds) > $(GDS_REPEAT)/$$1.log 2>&1 \
 	    && cmp $$3 $(GDS_REPEAT)/$(TOP)_$$1.gds && echo "release $$1: same bytes" \
 	    || echo "release $$1: FAIL" ) & \
 	done; wait
-	sha256sum $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(GDS_REPEAT)/*.gds | tee $(GDS_REPEAT)/sha256.txt
-	for release in $(GDS_RELEASES); do \
+	sha256sum $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(GDS_REPEAT)/*.gds \
+	  | tee $(GDS_REPEAT)/sha256.txt
+	for release in $(GDS_REPEATED); do \
 	  set -- $$(echo $$release | tr : ' '); cmp $$3 $(GDS_REPEAT)/$(TOP)_$$1.gds || exit 1; \
 	done
 

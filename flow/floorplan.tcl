@@ -38,6 +38,18 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_cell_area [expr {$cell_area + $register_count * $scan_area_per_register}]
+
+# Spare cells, where the settings plan them, count as cells of the outline
+set spare_area 0.0
+if {[info exists spare_rows]} {
+  foreach row $spare_rows {
+    foreach name $row {
+      set master [[ord::get_db] findMaster $name]
+      set spare_area [expr {$spare_area + $spare_cluster_count * [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    }
+  }
+  set scan_cell_area [expr {$scan_cell_area + $spare_area}]
+}
 set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
 
 set row_pair  0.54
@@ -68,6 +80,9 @@ source $platform_dir/make_tracks.tcl
 
 puts $report [format "%-24s %12.1f um2" "cells as synthesized" $cell_area]
 puts $report [format "%-24s %12d" "registers" $register_count]
+if {[info exists spare_rows]} {
+  puts $report [format "%-24s %12.1f um2" "spare cells" $spare_area]
+}
 puts $report [format "%-24s %12.1f um2" "cells with scan" $scan_cell_area]
 puts $report [format "%-24s %12.1f um2" "macros" $macro_area]
 puts $report [format "%-24s %12.1f x %.1f um" "core" $core_width $core_height]
@@ -226,6 +241,21 @@ puts $report [format "%-24s %8.2f to %8.2f um" "spine y" $spine_y0 $spine_y1]
 puts $report [format "%-24s %8.2f to %8.2f um" "filter zone x" $spine_x1 $half_x(0)]
 puts $report [format "%-24s %8.2f to %8.2f um" "coefficient columns x" $half_x(0) [expr {$half_x(1) + $large_width}]]
 puts $report [format "%-24s %8.2f to %8.2f um" "output strip x" [expr {$half_x(1) + $large_width}] $core_x1]
+
+# Channels by name, for the spare cells of the derivative: the spine channels,
+# the coefficient read channel, the west channel and the output strip
+if {[info exists spare_rows]} {
+  set channel_file [open $build_dir/floorplan/channels.tcl w]
+  set index 0
+  foreach channel [lrange $channels 0 end-1] {
+    puts $channel_file [list spine_$index {*}$channel]
+    incr index
+  }
+  puts $channel_file [list coefficient {*}[lindex $channels end]]
+  puts $channel_file [list west $core_x0 [expr {$core_x0 + $pin_channel}] $core_y0 $core_y1]
+  puts $channel_file [list output [expr {$half_x(1) + $large_width}] $core_x1 $core_y0 $core_y1]
+  close $channel_file
+}
 
 # -----------------------------------------------------------------------------
 # Rows and taps

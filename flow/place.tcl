@@ -73,6 +73,13 @@ limit_slvt_share $slvt_share_max
 # Rebuffering for timing can leave slews over the library limit.
 repair_design
 
+# Spare cells of the derivative, fixed before the cells around them are
+# legalized
+if {[info exists spare_rows]} {
+  source flow/spares.tcl
+  place_spare_cells $reports/spares.rpt
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -68,6 +68,8 @@ proc stitch_scan_chains {report_file} {
   set domains [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare registers stay off the chains
+    if {[string match spare_* [$inst getName]]} continue
     set clock [clock_root [$inst findITerm CLK]]
     if {$clock eq ""} {
       error "stitch: [$inst getName] has no clock port"
