@@ -127,3 +127,24 @@ equiv-eco1-fails: $(ECO1_EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
 	cd "$$(realpath $(ECO1_EQUIV_DIR)/mutant)" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
 	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
 	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO1_EQUIV_DIR)/mutant/out/eqcheck.txt
+
+# -----------------------------------------------------------------------------
+# Release 2.0: the derivative's netlist against the patched source
+# -----------------------------------------------------------------------------
+# The reference and the hints are release 1.1's, since the derivative is laid
+# out from the same patched source and netlist.
+COMPACT_EQUIV_DIR := $(BUILD)/compact/equiv
+
+.PHONY: equiv-compact
+
+$(COMPACT_EQUIV_DIR)/netlist.v: $(COMPACT_FINAL)/$(TOP).odb tools/equiv_netlist.py
+	mkdir -p $(@D)
+	printf 'write_verilog %s\n' $(COMPACT_EQUIV_DIR)/layout.v | $(LAYOUT) -db $< /dev/stdin \
+	  > $(COMPACT_EQUIV_DIR)/layout.log 2>&1 || { tail -5 $(COMPACT_EQUIV_DIR)/layout.log; exit 1; }
+	python3 tools/equiv_netlist.py $(COMPACT_EQUIV_DIR)/layout.v $@ --remove-port scan_out
+
+equiv-compact: $(ECO1_EQUIV_DIR)/reference.v $(COMPACT_EQUIV_DIR)/netlist.v $(ECO1)/synth/$(TOP).v tools/equiv.yaml
+	$(call equiv_eco1_job,$(COMPACT_EQUIV_DIR)/proof,$(COMPACT_EQUIV_DIR)/netlist.v)
+	cd "$$(realpath $(COMPACT_EQUIV_DIR)/proof)" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
+	  || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: EQUIVALENT (exit 0)" $(COMPACT_EQUIV_DIR)/proof/out/eqcheck.txt
