@@ -208,3 +208,89 @@ leaves a case unchecked.
 |      | zeros at address 0 and reported    |          | reset.                               |                                    |
 |      | success.                           |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
+
+2. Compact derivative
+=====================
+
+The derivative's plan (*Psephite-SRU Plan*, section 16) was reviewed twice.
+The plan's review of the architecture gave rows D1 to D5, and a reviewer who
+had only the specification and section 16 worked the outline, the tracks, the
+grid, the spares and the CI time through it before the first placement, which
+gave rows C1 to C7. The next table gives each fault with its fix and what
+covers it.
+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| D1   | A spare scan flip-flop with a tied | high     | Stitching and the scan check leave   | CI placement of the derivative     |
+|      | clock stops the stitching, which   |          | out instances named ``spare_*``.     | with the scan check (16 chains, no |
+|      | traces every scan flop's clock to  |          | The spare check shows that no spare  | spare on one); the scan check's    |
+|      | a port, and any flop off a chain   |          | is on a chain, and the scan check's  | bad case, which fails on the       |
+|      | fails the scan check.              |          | bad case fails on an unnamed flop    | unnamed ``core_stray`` and passes  |
+|      |                                    |          | off a chain. 1.0's chains are        | over ``spare_0_0``; 1.0's rebuild  |
+|      |                                    |          | unchanged.                           | with its listed checksums (run     |
+|      |                                    |          |                                      | compact, section 5)                |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| D2   | A spare flip-flop with a tied      | high     | Spare flops are clocked by core_clk  | ``signoff run --early`` on         |
+|      | clock is a register without a      |          | from the port and join its tree, and | sru_compact in CI (constrained     |
+|      | clock, so the constrained check    |          | are not dont_touch. Data and scan    | passed); the whole run             |
+|      | fails in both modes.               |          | inputs are tied and the output is    |                                    |
+|      |                                    |          | open.                                |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| D3   | 1% of the synthesized cells is     | medium   | At least 1,400 spare cells, held by  | The spare check on the placed DEF  |
+|      | 0.71% of the cells placed at       |          | the spare check. die_area_um2 is the | in CI and the final DEF in ``make  |
+|      | sign-off, and no sign-off figure   |          | configuration's only new goal.       | signoff``, and its bad count case  |
+|      | counts spares, so a goal on it     |          |                                      |                                    |
+|      | cannot pass.                       |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| D4   | A core that leaves out the spares  | medium   | The outline and the goal come from   | The goals check of the whole run   |
+|      | and is not a whole number of row   |          | the floorplan report with the spare  |                                    |
+|      | pairs misses a die goal of 56,700  |          | area counted: core 299.808 x 186.84  |                                    |
+|      | um2 by 36 to 310 um2.              |          | um, die 57,072 um2.                  |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| D5   | A grid of clusters alone leaves    | medium   | Clusters stand in every spine        | The spare check's reach test on    |
+|      | the 88 um spine channels without a |          | channel, the west channel, the       | the placed and the final DEF, and  |
+|      | cluster within 44 um, and may miss |          | coefficient read channel and the     | its bad reach case                 |
+|      | the output strip.                  |          | output strip, at most 30 um apart,   |                                    |
+|      |                                    |          | and any row point still beyond 20 um |                                    |
+|      |                                    |          | gets a cluster.                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C1   | The width table's base column      | low      | The section states that its base     | Section 16.2 against the           |
+|      | (spine 201.53, filter 51.41 um)    |          | figures are the frozen outline's     | floorplan reports of both          |
+|      | disagrees with section 9.4 (198.83 |          | (core 322.542 um, die 66,103 um2),   | outlines                           |
+|      | and 53.57 um), and 9 x 16.74 + 4 x |          | and that the spine includes five     |                                    |
+|      | 9.72 gives 189.54, not 192.24 um.  |          | 0.54 um back-to-back gaps, which     |                                    |
+|      |                                    |          | section 9.4 leaves out.              |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C2   | The derivative's floorplan check   | medium   | The derivative has its own sign-off  | CI's floorplan check of the        |
+|      | against the base's 60% target      |          | configuration and limits, and its    | derivative (70.0% with the spares) |
+|      | fails, or a locked target is       |          | floorplan check reads its own        |                                    |
+|      | relaxed.                           |          | settings (70%). The section now says |                                    |
+|      |                                    |          | so.                                  |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C3   | The IR estimate scales by the mean | low      | The estimate is taken from the       | The ir check of the whole run      |
+|      | density (1.16), while the spine    |          | densest zone: at most about 2.5% on  |                                    |
+|      | channels rise by 1.40, which gives |          | VDD and 2.4% on VSS.                 |                                    |
+|      | 2.48% on VDD and 2.37% on VSS.     |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C4   | CI stops the derivative at         | medium   | The derivative's routing is judged   | CI time on a clean clone (run      |
+|      | placement, so routing risks reach  |          | by the global route at placement in  | compact); the route stages in      |
+|      | only ``make signoff``, and the CI  |          | CI, and routed in ``make signoff``.  | ``make signoff``                   |
+|      | estimate left out the patched      |          | The estimate now counts the patched  |                                    |
+|      | synthesis.                         |          | synthesis.                           |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C5   | A spare register put to use by a   | low      | A used spare drives a load, so the   | The spare check's bad output case  |
+|      | metal-only change keeps its name,  |          | spare check fails on it. Spare       |                                    |
+|      | so the scan check would pass it    |          | registers stay free of dont_touch,   |                                    |
+|      | off the chains.                    |          | which would stop the tree builder.   |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C6   | Within 25 um stand four or five    | low      | The section states the change size   | None; a statement of capacity      |
+|      | clusters (44 to 55 gates), and     |          | that one region supports, and that a |                                    |
+|      | every spare register is on         |          | cfg_clk or npu_clk register needs a  |                                    |
+|      | core_clk, while csr has cfg_clk    |          | metal move of a spare's clock        |                                    |
+|      | registers.                         |          | connection.                          |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| C7   | Eight scan pins at die x 30 to 83  | low      | None. Pin sides and order are fixed  | Shift-mode timing of the whole run |
+|      | lie under the tile maps, so their  |          | for the derivative, as in the base,  |                                    |
+|      | buffers stand up to 44 um away.    |          | and shift runs at 10 ns.             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
