@@ -112,3 +112,14 @@ compact-gate-reset: $(GATE_CELLS) $(COMPACT_FINAL)/$(TOP).odb tests/gate/reset_x
 # 1.1's whole sign-off run on its ECO database
 signoff-1.1: test gds eco1-check equiv-eco1 equiv-eco1-fails gds-repeat
 	signoff run signoff/sru_eco1.toml $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Picture of the final layout with the spare clusters
+# -----------------------------------------------------------------------------
+.PHONY: compact-picture
+
+compact-picture: $(PICTURES)/layout_compact.png
+
+$(PICTURES)/layout_compact.png: $(COMPACT_FINAL)/$(TOP).odb scripts/layout_picture.py scripts/def_reader.py
+	mkdir -p $(@D)
+	python3 scripts/layout_picture.py --def $(COMPACT_FINAL)/$(TOP).def --lefs $(CELL_LEFS) --mark 'spare_*' --out $@

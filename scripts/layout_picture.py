@@ -306,7 +306,7 @@ def macro_fills(picture):
 # -----------------------------------------------------------------------------
 # Whole block
 # -----------------------------------------------------------------------------
-def draw_block(args, die, cells, labels, macros, pins):
+def draw_block(args, die, cells, labels, macros, pins, marked=()):
     picture = Picture(args.width, args.height)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
@@ -364,6 +364,14 @@ def draw_block(args, die, cells, labels, macros, pins):
     layer_text = picture.layer(0x000000, 0x000000)
     draw_macros(picture, macros, pixel, unit_index, layer_frame, layer_text, fills, db.DBox(*die))
 
+    # Marked cells, such as the spare clusters, over the units
+    layer_marked_cells = picture.layer(0x8B1A1A, 0x8B1A1A)
+    for index in marked:
+        cell = cells[index]
+        x, y = cell["x"] + cell["w"] / 2, cell["y"] + cell["h"] / 2
+        half_width, half_height = max(cell["w"] / 2, pixel), max(cell["h"] / 2, pixel / 2)
+        picture.box(layer_marked_cells, x - half_width, y - half_height, x + half_width, y + half_height)
+
     picture.box(layer_frame, *die)
 
     # Ports and their groups
@@ -409,6 +417,9 @@ def draw_block(args, die, cells, labels, macros, pins):
         for level in range(len(DENSITY_TINTS)):
             picture.box(shade_layers[len(UNITS), level], x1 + level * step, y1, x1 + (level + 1) * step, y2)
         picture.box(layer_frame, x1, y1, x2, y2)
+    if marked:
+        entries.append((f"{' '.join(args.mark)} ({len(marked)})",
+                        lambda x1, y1, x2, y2: picture.box(layer_marked_cells, x1, y1, x2, y2)))
     entries.append(("cell density, low to high", density_swatch))
     legend_top = die[1] - 26 * pixel
     draw_legend(picture, layer_text, entries, view_box.left + 6 * pixel, legend_top, view_box.right - 6 * pixel, 2, pixel)
@@ -544,6 +555,8 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
                         help="draw only this region (um), every cell in it")
     parser.add_argument("--highlight", nargs="*", default=[], help="instance name patterns to mark")
+    parser.add_argument("--mark", nargs="*", default=[],
+                        help="instance name patterns drawn over the whole block")
     parser.add_argument("--trace", help="net whose fan-out cone is marked")
     parser.add_argument("--trace-depth", type=int, default=20, help="stages of the cone at most")
     args = parser.parse_args()
@@ -600,7 +613,11 @@ def main():
         unassigned = labels.count(None)
         print(f"layout_picture: {len(cells)} cells, {named} by name, {len(cells) - named - unassigned} "
               f"by neighbours, {unassigned} without a unit; {len(macros)} macros")
-        draw_block(args, layout["die"], cells, labels, macros, layout["pins"])
+        marked = [index for index, cell in enumerate(cells)
+                  if any(fnmatch.fnmatchcase(cell["name"], pattern) for pattern in args.mark)]
+        if args.mark and not marked:
+            raise SystemExit(f"layout_picture: no cell matches {' '.join(args.mark)}")
+        draw_block(args, layout["die"], cells, labels, macros, layout["pins"], marked)
     print(f"layout_picture: wrote {args.out}")
 
 
