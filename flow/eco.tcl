@@ -101,5 +101,18 @@ for {set round 2} {$round <= 3 && [worst_hold] < 0} {incr round} {
   }
 }
 
+# A hold buffer that drives a long wire can break the slew limit, which only
+# repair_design mends. Such a round repairs hold again behind it.
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+for {set fix 0} {$fix < 2 && [electrical_violations] > 0} {incr fix} {
+  eco_round $round {
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  incr round
+}
+
 check_antennas -report_file $report_dir/antenna.rpt
 report_stage $report_dir
