@@ -480,3 +480,115 @@ from the routed DEF by ``make eco1-gds`` gives the same checksum, and a
 layer-by-layer XOR against the hand-off GDS (``scripts/gds_xor.py``) must show
 no difference on any of its 39 layers.
 
+
+12. Release 2.0
+===============
+
+Release 2.0 is release 1.1's design on a smaller outline, with spare cells for
+metal-only changes (run compact). Its function, ports, port order and edges,
+clocks, resets, modes, memories, port budgets and registers are those of 1.1,
+and sections 3 to 10 hold for it but for the figures given here. It is not a
+drop-in for 1.x's footprint: the outline, the pin places and the supply straps
+differ. The hand-off views of ``make handoff`` are those of release 2.0, and
+their manifest names the release and its commit. Release 1.1.1's views are
+built with the variables that ``flow/handoff.mk`` names.
+
+12.1 Outline
+------------
+
+The core is 299.808 by 186.84 um and lies 1.08 um inside the die on each side,
+which makes the die 301.968 by 189.0 um (57,072 um2, 13.7% less than 1.x). The
+block still uses only M1 to M7, routes signals on M2 to M7 over its whole
+area, and takes power from its M7 straps.
+
+12.2 Pins
+---------
+
+The pins keep their edges, layers, order and shares of each edge (section 3),
+so their places in um change with the shorter edges, as the next table shows.
+The places are those of the routed DEF.
+
+=====  ===========================  ====  =====  ==============  ==================
+Edge   Ports                        Pins  Layer  Span, share     Placed (um)
+=====  ===========================  ====  =====  ==============  ==================
+west   NPU link (npu_map_*)         34    M4     0.050 to 0.400  61.69 to 68.03
+west   npu_rst_n                    1     M4     0.420           79.40
+west   npu_clk                      1     M4     0.440           83.15
+west   ISP stream (isp_*)           77    M4     0.500 to 0.950  94.52 to 112.19
+north  AXI4-Lite (axil_*)           106   M5     0.150 to 0.460  128.80 to 138.88
+north  core_clk                     1     M5     0.500           150.97
+north  cfg_clk                      1     M5     0.515           155.53
+north  core_rst_n                   1     M5     0.540           163.07
+north  cfg_rst_n                    1     M5     0.555           167.58
+east   out_tready                   1     M4     0.500           94.52
+east   output stream, other out_*   179   M4     0.350 to 0.650  66.20 to 122.84
+south  scan_en, scan_in, scan_out   33    M5     0.100 to 0.900  30.20 to 271.74
+total                               436
+=====  ===========================  ====  =====  ==============  ==================
+
+The pin placer packs each group at the least spacing within its span, as in
+1.x, so most groups take only part of the span that they may use.
+
+12.3 Supply straps
+------------------
+
+The M7 straps keep their width, gap and pitch (section 7.1), and there are 14
+of each rail over the narrower core, as the next table gives.
+
+=========================================  ========================================================
+Figure                                     Value
+=========================================  ========================================================
+VSS strap centres                          5.080 + 21.60k um from the die's west edge, k = 0 to 13
+VDD strap centres                          5.784 + 21.60k um from the die's west edge, k = 0 to 13
+Extent                                     y = 1.071 to 187.929 um, the core's height
+Share of the M7 tracks                     5.7% (run compact)
+=========================================  ========================================================
+
+12.4 Spare cells
+----------------
+
+The block carries 145 spare clusters of 13 cells each, 1,885 spare cells in
+all, placed on a regular grid and in every memory channel so that every
+standard-cell row has a cluster within 25 um (Manhattan). A cluster holds the
+cells in the next table, on two rows, with a tie cell for each row.
+
+=====================  ======  ==========================================
+Cell                   Count   Use
+=====================  ======  ==========================================
+NAND2x1, NOR2x1        2 each  any gate with an inverter
+INVx1                  2       polarity
+AOI21x1, AOI22x1       1 each  and-or cones
+OAI21x1, OAI22x1       1 each  or-and cones
+XOR2x2                 1       compares and parity
+BUFx2                  1       a buffer for a longer wire
+SDFHx1                 1       a register, clocked by core_clk
+TIELOx1                2       hold every input low
+=====================  ======  ==========================================
+
+Every spare is named ``spare_<cluster>_<index>`` and is placed fixed. Its
+inputs are tied low through the tie cell of its row, on nets named
+``spare_<cluster>_tie_<row>``, and its outputs are open. The spare register's
+clock pin is on a leaf of the core_clk tree, so it is clocked like its
+neighbours, and its D, SI and SE pins are tied. No spare is on a scan chain.
+The netlist of the hand-off contains the spares, and the project's spare check
+(``scripts/check_spares.py``) lists them.
+
+A metal-only change uses the spares as follows. The changed logic is mapped
+onto the cells of the nearest clusters. For each spare that is used, its
+input pins are moved from the tie net to the new signal nets and its output
+pin is connected, in the metal and via layers alone. A new register takes the
+cluster's SDFHx1, whose clock is already balanced. Such a register stays off
+the chains, and its SE pin stays tied, so it does not shift. A cluster holds
+12 gates and one register, and four or five clusters lie within 25 um of any
+point, so a change of about 50 gates and a few registers, as release 1.1's,
+fits one region. A register on cfg_clk or npu_clk needs the spare's clock pin
+moved to a leaf of that tree. The change then gets a sign-off configuration
+of its own, with the base layers frozen.
+
+12.5 Timing, power and views
+----------------------------
+
+The ports keep their budgets (section 6), and the hand-off constraints are
+derived in the same way from the derivative's own clock latencies. The figures
+of the sign-off run of release 2.0 are given in the README, and the hand-off
+views and their checksums in the record of the release run.

@@ -17,6 +17,24 @@ sru,setup_slack_ns,0.003855
 sru,synth_cells,100480
 sru,timed_endpoints,139239
 sru,wire_length_um,1.01769e+06
+sru_compact,bench_cycles,110555
+sru_compact,bench_luma_px_per_cycle,2.857
+sru_compact,bench_steady_end_ns,74482.3
+sru_compact,bench_steady_start_ns,28420.8
+sru_compact,cell_area_um2,21716.8
+sru_compact,core_area_um2,56016.1
+sru_compact,core_aspect_ratio,1.60462
+sru_compact,die_area_um2,57072
+sru_compact,excepted_endpoints,140
+sru_compact,exceptions,9
+sru_compact,hold_slack_ns,0.005041
+sru_compact,max_delays_ns,0.714
+sru_compact,period_ns,0.714
+sru_compact,power_mw,210.324
+sru_compact,setup_slack_ns,0.003624
+sru_compact,synth_cells,100434
+sru_compact,timed_endpoints,139244
+sru_compact,wire_length_um,1.05132e+06
 sru_eco1,bench_cycles,110555
 sru_eco1,bench_luma_px_per_cycle,2.857
 sru_eco1,bench_steady_end_ns,74482.3
