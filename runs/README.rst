@@ -35,6 +35,12 @@ eco1, first route          ECO 1.1      -15.4     -15.4     -9.4    --          
 eco1                       ECO 1.1      +3.1      0.0       +3.5    --          0      21,685
 eco1, record run           sign-off     +3.6      0.0       +5.7    --          0      21,388
 release_1_1_1              sign-off     +3.6      0.0       +5.7    --          0      21,388
+compact                    placement    +23.4     0.0       --      132         --     18,777
+compact                    clock tree   0.0       0.0       -16.4   --          --     21,164
+compact                    route        +6.6      0.0       +0.7    3           0      21,442
+compact                    ECO          +5.2      0.0       +4.1    --          0      21,998
+compact, first sign-off    sign-off     +4.7      0.0       +4.9    --          0      21,536
+compact, record run        sign-off     +3.6      0.0       +5.0    --          0      21,717
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -52,6 +58,13 @@ run eco1 are release 1.1, the functional ECO on the closing layout: its first
 route before repair, the stage's result, and the whole sign-off run of
 ``signoff/sru_eco1.toml``. Run release_1_1_1 is the release run of release 1.1.1, the
 same layout with the GDS written without dates, on a clean clone of a00e1c0.
+
+The rows of run compact are release 2.0, the derivative on the 70% outline
+with spare cells. Its placement row gives the global route at placement with
+the platform's derating, and its route row the overflow of the route stage's
+own global route after the clock tree, before detailed routing. The clock-tree
+hold is before the route stage's repair, and the first sign-off run failed
+only on the slew of one hold buffer, which the repair stage now mends.
 
 Run signoff_first is the whole sign-off run on the ECO database of the
 project's own flow, after the floorplan fixes that run first_routes called

@@ -190,7 +190,10 @@ The shared scripts that the derivative changes (the settings file's loading,
 the floorplan's spare area and channel list, the spare stage in placement,
 stitching without ``spare_*``, the scan check) leave 1.0's and 1.1's files as
 they were. ``make`` rebuilt them from the files of commit c617144, and every
-checksum equals the one that run release_1_1_1 lists.
+checksum equals the one that run release_1_1_1 lists. The repair stage's slew
+rounds came later (commit 2c17537), and CI on a clean clone of a7d41b4 rebuilt
+1.0's routed DEF and netlist with the same checksums, since 1.0's stage ends
+with no slew or capacitance violation and runs no such round.
 
 =========================  ================================================================
 File                       SHA-256
@@ -204,7 +207,19 @@ ECO netlist (1.1)          cda89a32f2ab251fdac2f3f2a85213caf18f7f12ecd831265da71
 GDS of 1.1                 0ca68bd623253bff49996620df7694c35cebf5664634132f01c320f7f6a9cdd2
 =========================  ================================================================
 
-7. Attempts
+7. Continuous integration
+-------------------------
+
+CI now also runs the patched synthesis, the derivative through placement, its
+floorplan and scan check, the spare check on the placed DEF and on its six bad
+copies, and ``signoff run --early`` on sru_compact. On a clean clone of commit
+a7d41b4 with an empty build folder and an empty home folder (``.ci/run``,
+three targets at a time) it passed in 1,048 s (17.5 minutes), against 1,119 s
+for release 1.1.1's record commit. The derivative's stages run beside 1.0's,
+so they add little to the longest chain, which is still 1.0's flow through
+the ECO stage and the equivalence proof.
+
+8. Attempts
 -----------
 
 The 70% outline closed on its first layout, so no further attempt was made.
@@ -212,7 +227,7 @@ The plan allowed up to three well-founded changes (macro arrangement and
 channel width, placement density by region, strap pitch), and none was
 needed.
 
-8. Not checked
+9. Not checked
 --------------
 
 The derivative's routing is not run in CI, only its placement, the checks of
