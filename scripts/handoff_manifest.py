@@ -155,18 +155,25 @@ def run_started(run):
 # Notes on each view
 # -----------------------------------------------------------------------------
 def netlist_note(path):
-    cells = scan = chains = 0
-    instance = re.compile(r"\s*([A-Za-z_]\w*)\s+\S+\s*\(\.")
+    cells = scan = chains = spares = spare_registers = 0
+    instance = re.compile(r"\s*([A-Za-z_]\w*)\s+(\S+)\s*\(\.")
     with open(path) as stream:
         for line in stream:
             match = instance.match(line)
             if match:
                 cells += 1
-                scan += match.group(1).startswith("SDF")
+                register = match.group(1).startswith("SDF")
+                if match.group(2).startswith("spare_"):
+                    spares += 1
+                    spare_registers += register
+                else:
+                    scan += register
             match = re.match(r"\s*input\s+\[(\d+):(\d+)\]\s+scan_in\s*;", line)
             if match:
                 chains = abs(int(match.group(1)) - int(match.group(2))) + 1
-    return (f"routed netlist, {cells} instances, {scan} scan flip-flops on {chains} chains; "
+    spare_text = (f", {spares} spare and tie cells with {spare_registers} spare flip-flops off the chains"
+                  if spares else "")
+    return (f"routed netlist, {cells} instances, {scan} scan flip-flops on {chains} chains{spare_text}; "
             "fillers, taps and decaps left out")
 
 
