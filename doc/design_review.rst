@@ -229,7 +229,7 @@ covers it.
 |      | fails the scan check.              |          | bad case fails on an unnamed flop    | unnamed ``core_stray`` and passes  |
 |      |                                    |          | off a chain. 1.0's chains are        | over ``spare_0_0``; 1.0's rebuild  |
 |      |                                    |          | unchanged.                           | with its listed checksums (run     |
-|      |                                    |          |                                      | compact, section 5)                |
+|      |                                    |          |                                      | compact, section 6)                |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | D2   | A spare flip-flop with a tied      | high     | Spare flops are clocked by core_clk  | ``signoff run --early`` on         |
 |      | clock is a register without a      |          | from the port and join its tree, and | sru_compact in CI (constrained     |

@@ -590,5 +590,10 @@ of its own, with the base layers frozen.
 
 The ports keep their budgets (section 6), and the hand-off constraints are
 derived in the same way from the derivative's own clock latencies. The figures
-of the sign-off run of release 2.0 are given in the README, and the hand-off
-views and their checksums in the record of the release run.
+of the sign-off run of release 2.0 are given in the README. The hand-off of
+release 2.0 was built from the release build of commit e146bf7 (run
+release_2_0), and its manifest has the SHA-256 checksum
+382bd827a10edf5dd9f0f11a29abc9ee19f9c5d8b554a0e542dc0b3b1d77cd54. Its views
+are checked against the manifest as in section 11. The hand-off GDS
+(40b746cb896c0f70a450bf5687ffa3be1afa80807ccee74799ed950bd7bbee61) is the
+file that sign-off read, and ``make compact-gds`` rebuilds it byte for byte.

@@ -41,6 +41,7 @@ compact                    route        +6.6      0.0       +0.7    3           
 compact                    ECO          +5.2      0.0       +4.1    --          0      21,998
 compact, first sign-off    sign-off     +4.7      0.0       +4.9    --          0      21,536
 compact, record run        sign-off     +3.6      0.0       +5.0    --          0      21,717
+release_2_0                sign-off     +3.6      0.0       +5.0    --          0      21,717
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -59,7 +60,8 @@ route before repair, the stage's result, and the whole sign-off run of
 ``signoff/sru_eco1.toml``. Run release_1_1_1 is the release run of release 1.1.1, the
 same layout with the GDS written without dates, on a clean clone of a00e1c0.
 
-The rows of run compact are release 2.0, the derivative on the 70% outline
+Run release_2_0 is the release run of release 2.0 on a clean clone of
+e146bf7, the record run's layout rebuilt byte for byte. The rows of run compact are release 2.0, the derivative on the 70% outline
 with spare cells. Its placement row gives the global route at placement with
 the platform's derating, and its route row the overflow of the route stage's
 own global route after the clock tree, before detailed routing. The clock-tree
