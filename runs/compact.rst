@@ -215,7 +215,8 @@ floorplan and scan check, the spare check on the placed DEF and on its six bad
 copies, and ``signoff run --early`` on sru_compact. On a clean clone of commit
 a7d41b4 with an empty build folder and an empty home folder (``.ci/run``,
 three targets at a time) it passed in 1,048 s (17.5 minutes), against 1,119 s
-for release 1.1.1's record commit. The derivative's stages run beside 1.0's,
+for release 1.1.1's record commit. Release 2.0's record commit 95a44dc, with
+the same flow, passed in 1,170 s on a clean clone. The derivative's stages run beside 1.0's,
 so they add little to the longest chain, which is still 1.0's flow through
 the ECO stage and the equivalence proof.
 
