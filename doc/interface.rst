@@ -432,11 +432,18 @@ unmapped.
 +------------+--------------+----------+--------+----------+------------+--------------------------------------+
 | Offset     | Register     | Field    | Bits   | Access   | Reset      | Meaning                              |
 +============+==============+==========+========+==========+============+======================================+
-| 0x000      | ID           | ID       | [31:0] | RO       | 0x53525501 | Block identifier.                    |
+| 0x000      | ID           | ID       | [31:0] | RO       | 0x53525502 | Block identifier. The low byte is    |
+|            |              |          |        |          |            | the revision (0x02 from release 2.1, |
+|            |              |          |        |          |            | 0x01 before).                        |
 +------------+--------------+----------+--------+----------+------------+--------------------------------------+
 | 0x004      | CTRL         | RUN      | [0]    | RW       | 0          | 1 lets the ISP port open for the     |
 |            |              |          |        |          |            | next stripe, and 0 holds every       |
 |            |              |          |        |          |            | stripe start (section 4.2).          |
++------------+--------------+----------+--------+----------+------------+--------------------------------------+
+| 0x004      | CTRL         | PLAIN    | [7:4]  | RW       | 0x0        | Bit 4+k at 1 makes every tile of     |
+|            |              |          |        |          |            | detection class k a plain tile       |
+|            |              |          |        |          |            | (section 8.1). A stripe takes PLAIN  |
+|            |              |          |        |          |            | at its start (section 10.2).         |
 +------------+--------------+----------+--------+----------+------------+--------------------------------------+
 | 0x008      | ROWS         | ROWS     | [10:0] | RW       | 0x438      | Input rows per stripe (1080 after    |
 |            |              |          |        |          |            | reset).                              |
@@ -494,6 +501,14 @@ Each tap register holds t0 in [7:0], t1 in [15:8], t2 in [23:16] and t3 in
 [31:24], each a signed 8-bit value. The taps after reset are (-2, 13, 60, -7)
 for phase 0 and (-7, 60, 13, -2) for phase 1, for luma and chroma alike, and
 each set sums to 64.
+
+CTRL reads RUN in bit 0 and PLAIN in bits 7:4, and a write of CTRL sets
+both, so a write of 0 or 1 leaves every class as the map marks it. RUN
+changes at the cfg_clk edge at which ``axil_bvalid`` rises, as every register
+does. PLAIN is held on the core side and changes at the next core_clk edge, so
+a read whose ``axil_rvalid`` rises at the same edge as the write's
+``axil_bvalid`` still returns the old PLAIN. Only cfg_rst_n resets PLAIN
+(section 9.3).
 
 The counters count the events in the next table. Each stops at 0xFFFF, a
 read does not clear it, and only a core reset does.
@@ -574,7 +589,9 @@ mod 16 is 8, which makes TR bands (section 5.2). Tile (b, c), with c = 0
 to 29, covers luma x = 16c to 16c+15, chroma i = 8c to 8c+7 and chroma j = 8b
 to 8b+7 (4 rows in an 8-row band). Its entry (roi, cls) is entry 120b +
 30*stripe + c of the map that the stripe uses, or (0, 0) when it uses none. The
-tile is an ROI tile when roi is 1, and a plain tile otherwise. The raw output
+tile is an ROI tile when roi is 1 and bit 4+cls of the PLAIN value that
+the stripe took at its start (section 10.2) is 0, and a plain tile
+otherwise. The raw output
 of a tile is 32x32 luma pixels (32 wide and 16 high in an 8-row band) and 16x16
 pixels in each chroma plane (16x8).
 
@@ -735,12 +752,13 @@ The effect of each reset alone is given in the next table.
 |              | while its npu side is in reset. Words taken on the link between the    |
 |              | pin falling and the npu side entering reset are lost. The cfg          |
 |              | registers keep their values, and core-side registers answer as section |
-|              | 7.1 states.                                                            |
+|              | 7.1 states. PLAIN keeps its value, and the next stripe takes it.       |
 +--------------+------------------------------------------------------------------------+
 | cfg_rst_n    | The AXI4-Lite slave and every cfg register return to their reset       |
 |              | values (section 7.2). An access in progress is abandoned without a     |
 |              | response. RUN returns to 0, which closes an open ISP port as clearing  |
-|              | RUN does (section 4.2).                                                |
+|              | RUN does (section 4.2). PLAIN returns to 0 at the core_clk edge before |
+|              | the one at which the other registers take their reset values.          |
 |              | The core finishes the stripe in progress with the parameters that it   |
 |              | took at the stripe's start.                                            |
 +--------------+------------------------------------------------------------------------+
@@ -847,15 +865,15 @@ table shows.
 +--------------------------------------+----------------------------------------------------------------+
 | Case                                 | Outcome                                                        |
 +======================================+================================================================+
-| A write of ROWS or a tap register    | A write whose axil_bvalid rises at or before the core_clk edge |
-| near the first beat of a stripe      | at which the stripe's first beat is taken is used by that      |
-|                                      | stripe. A write whose axil_bvalid rises at the fourth core_clk |
+| A write of ROWS, a tap register or   | A write whose axil_bvalid rises at or before the core_clk edge |
+| CTRL.PLAIN near the first beat of a  | at which the stripe's first beat is taken is used by that      |
+| stripe                               | stripe. A write whose axil_bvalid rises at the fourth core_clk |
 |                                      | edge after that edge, or later, is used from the next stripe.  |
-|                                      | Between the two the order is free, for ROWS and for each tap   |
-|                                      | register separately.                                           |
+|                                      | Between the two the order is free, for ROWS, PLAIN and each    |
+|                                      | tap register separately.                                       |
 +--------------------------------------+----------------------------------------------------------------+
-| A write of ROWS or a tap register    | The stripe keeps the values that it took at its start, and the |
-| while a stripe runs                  | new values act from the next stripe.                           |
+| A write of ROWS, a tap register or   | The stripe keeps the values that it took at its start, and the |
+| CTRL.PLAIN while a stripe runs       | new values act from the next stripe.                           |
 +--------------------------------------+----------------------------------------------------------------+
 | A start-of-stripe packet at the      | isp_tready holds the packet (section 4.2).                     |
 | closed ISP port, because RUN is 0 or |                                                                |
@@ -868,7 +886,9 @@ table shows.
 +--------------------------------------+----------------------------------------------------------------+
 | A cfg_clk reset near the first beat  | The reset acts on ROWS and the taps like a write whose         |
 | of a stripe                          | axil_bvalid rises at the edge at which the registers take      |
-|                                      | their reset values (first row of this table).                  |
+|                                      | their reset values (first row of this table). On PLAIN it acts |
+|                                      | like a CTRL write of 0 whose axil_bvalid rises two core_clk    |
+|                                      | edges before that edge.                                        |
 +--------------------------------------+----------------------------------------------------------------+
 | COEF_COMMIT or COEF_READ against a   | The access gets SLVERR while RUN is 1, while a stripe is in    |
 | stripe                               | progress or while the core is in reset, and nothing changes    |
@@ -972,12 +992,15 @@ A reset that meets a transfer in progress ends it as the next table shows.
 | any port                             | is taken once after the ready rises.                           |
 +--------------------------------------+----------------------------------------------------------------+
 
-11. Changes from release 1.0
-============================
+11. Changes between releases
+=============================
 
-Release 1.1 changes CTRL.RUN and the conditions of coefficient accesses, and
-nothing else. Release 1.0 differs from this specification as the next table
-shows.
+Release 2.1 adds CTRL.PLAIN and reads ID as 0x53525502, and changes nothing
+else. In releases 1.0 to 2.0, ID reads 0x53525501, and CTRL bits 7:4 read 0
+and ignore writes, so every tile that its map marks as ROI is an ROI tile.
+Release 2.0 is release 1.1 on a smaller outline, and release 1.1 changes
+CTRL.RUN and the conditions of coefficient accesses. Release 1.0 differs from
+release 1.1 as the next table shows.
 
 +--------------------------------------+----------------------------------------------------------------+
 | Case                                 | Release 1.0                                                    |
