@@ -2,11 +2,15 @@
 # ==============================================================================
 # make_cases.py         Bench cases from the reference model
 # ==============================================================================
-"""Writes every bench case into tests/cases/NAME from fixed seeds.
+"""Writes the bench cases into tests/cases/NAME from fixed seeds.
 
-Usage: python3 model/make_cases.py
+Usage: python3 model/make_cases.py [--out FOLDER] [NAME ...]
+
+Every case is written when no NAME is given. --out writes the cases into
+another folder, which leaves the committed ones as they are.
 """
 
+import argparse
 import pathlib
 import sys
 
@@ -289,12 +293,75 @@ def case_workload():
     }
 
 
+def case_plain():
+    rng = np.random.default_rng(606)
+    rows = 32
+
+    # Two frames of stream 6. Every stripe holds ROI tiles of each class, so
+    # that each PLAIN value in the list gives other output than its
+    # neighbours.
+    maps = [random_entries(rows, rng, 0.6) for _ in range(2)]
+    words = map_words(6, 4, maps[0])
+    schedule = [len(words)] * 4
+    words += map_words(6, 5, maps[1])
+    schedule.append(len(words))
+    stripes = [(6, 4, number, *stripe_images(rows, rng)) for number in range(4)]
+    stripes.append((6, 5, 0, *stripe_images(rows, rng)))
+    for frame, number in ((0, 0), (0, 1), (0, 2), (0, 3), (1, 0)):
+        entries = maps[frame][:, 30 * number:30 * number + 30]
+        if len(set(((entries[(entries & 1) == 1] >> 1) & 3).tolist())) != 4:
+            raise ValueError(f"plain: stripe {number} of map {frame} lacks ROI tiles of a class")
+
+    # The basic case's words, so that runs of the basic case need no reload
+    return {
+        "rows": rows,
+        "taps": model.DEFAULT_TAPS,
+        "coefficients": case_basic()["coefficients"],
+        "stripes": stripes,
+        "words": words,
+        "schedule": schedule,
+        "plain": [0x4, 0xB, 0x2, 0x2, 0x0],
+    }
+
+
+def case_roi70():
+    rng = np.random.default_rng(707)
+    rows = 88
+    bands = model.band_count(rows)
+
+    # 21 ROI columns of 30 in both stripes, each column the same class in
+    # every band, so that the schedule repeats band after band with PLAIN
+    # too. Shedding classes 2 and 3 leaves 11 ROI columns.
+    picked = rng.permutation(model.STRIPE_TILES)[:21]
+    roi_classes = rng.permutation([0] * 6 + [1] * 5 + [2] * 5 + [3] * 5)
+    column_class = rng.integers(0, 4, size=model.STRIPE_TILES)
+    column_class[picked] = roi_classes
+    column_roi = np.zeros(model.STRIPE_TILES, dtype=np.int64)
+    column_roi[picked] = 1
+    entries = rng.integers(0, 16, size=(bands, model.FRAME_TILES)) & 7
+    for first in (0, model.STRIPE_TILES):
+        entries[:, first:first + model.STRIPE_TILES] = column_roi | (column_class << 1)
+    words = map_words(7, 9, entries)
+    return {
+        "rows": rows,
+        "taps": model.DEFAULT_TAPS,
+        "coefficients": case_basic()["coefficients"],
+        "stripes": [(7, 9, number, *stripe_images(rows, rng, (1, 2, 4, 8, 16, 32, 48)))
+                    for number in range(2)],
+        "words": words,
+        "schedule": [len(words)] * 2,
+        "plain": [0x0, 0xC],
+    }
+
+
 CASES = {
     "basic":      case_basic,
     "seams":      case_seams,
     "short_band": case_short_band,
     "maps":       case_maps,
     "workload":   case_workload,
+    "plain":      case_plain,
+    "roi70":      case_roi70,
 }
 
 
@@ -354,13 +421,16 @@ def roi_coverage(luma, entries):
     return set(np.unique(bucket[mask]).tolist()), set(((entries[roi] >> 1) & 3).tolist())
 
 
-def write_case(name, case):
+def write_case(name, case, folder):
     rows = case["rows"]
     words = case["words"]
     schedule = case["schedule"]
     stripes = case["stripes"]
+    plain = case.get("plain", [0] * len(stripes))
     if len(schedule) != len(stripes) or schedule != sorted(schedule):
         raise ValueError(f"{name}: bad map schedule")
+    if len(plain) != len(stripes):
+        raise ValueError(f"{name}: {len(plain)} PLAIN values for {len(stripes)} stripes")
 
     tracker = model.MapTracker(rows)
     sent = 0
@@ -371,14 +441,16 @@ def write_case(name, case):
     buckets = set()
     classes = set()
     # Words up to each stripe's schedule entry reach the core before it starts.
-    for (stream, frame, number, luma, cb, cr), due in zip(stripes, schedule):
+    for (stream, frame, number, luma, cb, cr), due, shed in zip(stripes, schedule, plain):
         for word in words[sent:due]:
             tracker.word(word)
         sent = due
 
         entries = tracker.stripe_start(stream, frame, number)
         planes = model.process_stripe(luma, cb, cr, entries,
-                                      case["coefficients"], case["taps"], rows)
+                                      case["coefficients"], case["taps"], rows, shed)
+        if entries is not None:
+            entries = model.apply_plain(entries, shed)
         for lines, plane in zip(outputs, planes):
             lines += plane_lines(plane)
         beats += [f"{value:020x}" for value in
@@ -399,7 +471,6 @@ def write_case(name, case):
               counters["MAP_DROPPED"], counters["MAP_EXTRA"], schedule[0],
               *schedule]
 
-    folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "config.hex", [f"{value:08x}" for value in config])
     write_hex(folder / "stim.hex", beats)
@@ -409,6 +480,10 @@ def write_case(name, case):
     write_hex(folder / "out_cb.hex", outputs[1])
     write_hex(folder / "out_cr.hex", outputs[2])
     write_hex(folder / "stripes.hex", tags)
+
+    # PLAIN that each stripe takes at its start, only where a case sets it
+    if "plain" in case:
+        write_hex(folder / "plain.hex", [f"{value:08x}" for value in plain])
 
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"{name:<11} ROWS {rows:4}  stripes {len(stripes)}  ROI tiles {roi_tiles:4}"
@@ -422,9 +497,19 @@ def write_case(name, case):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Writes bench cases from the reference model.")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR,
+                        help="folder that receives one folder per case (default tests/cases)")
+    parser.add_argument("names", nargs="*", metavar="NAME",
+                        help=f"case to write, one of {', '.join(CASES)} (default every case)")
+    arguments = parser.parse_args()
+    unknown = set(arguments.names) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
     total = 0
-    for name, build in CASES.items():
-        total += write_case(name, build())
+    for name in arguments.names or CASES:
+        total += write_case(name, CASES[name](), arguments.out / name)
     print(f"total {total / 1024:.1f} KiB")
 
 

@@ -171,12 +171,23 @@ def blend_seams(raw, tile):
 # Stripe
 # ==============================================================================
 
-def process_stripe(luma, cb, cr, entries, coefficients, tap_words, rows):
+def apply_plain(entries, plain):
+    """Entries with the ROI flag cleared on every class that PLAIN sheds.
+
+    plain is CTRL.PLAIN as the stripe took it at its start, bit k for class k.
+    """
+    entries = np.asarray(entries, dtype=np.int64)
+    shed = (plain >> ((entries >> 1) & 3)) & 1
+    return entries & ~shed
+
+
+def process_stripe(luma, cb, cr, entries, coefficients, tap_words, rows,
+                   plain=0):
     """Output planes (Y, Cb, Cr) of one stripe as uint8 arrays.
 
     entries holds the used map's entries of the stripe as TR rows of 30, or
     None when the stripe runs plain. tap_words are the LUMA_TAPS0, LUMA_TAPS1,
-    CHROMA_TAPS0 and CHROMA_TAPS1 register values.
+    CHROMA_TAPS0 and CHROMA_TAPS1 register values, and plain is CTRL.PLAIN.
     """
     luma = np.asarray(luma, dtype=np.int64)
     cb = np.asarray(cb, dtype=np.int64)
@@ -187,12 +198,15 @@ def process_stripe(luma, cb, cr, entries, coefficients, tap_words, rows):
         raise ValueError(f"luma shape {luma.shape}")
     if cb.shape != (rows // 2, CHROMA_WIDTH) or cr.shape != cb.shape:
         raise ValueError(f"chroma shapes {cb.shape} {cr.shape}")
+    if not 0 <= plain <= 0xF:
+        raise ValueError(f"PLAIN {plain:#x} out of range")
 
     raw_luma = polyphase_upscale(luma, tap_words[0], tap_words[1])
     if entries is not None:
         entries = np.asarray(entries, dtype=np.int64)
         if entries.shape != (band_count(rows), STRIPE_TILES):
             raise ValueError(f"entries shape {entries.shape}")
+        entries = apply_plain(entries, plain)
         roi = entries & 1
         if roi.any():
             classes = (entries >> 1) & 3

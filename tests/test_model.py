@@ -212,3 +212,68 @@ def test_late_map_used_by_later_stripes():
     tracker.word(0x3)
     assert tracker.counters() == {"MAP_MISSES": 1, "MAP_SHORT": 0,
                                   "MAP_DROPPED": 0, "MAP_EXTRA": 0}
+
+
+# ==============================================================================
+# CTRL.PLAIN
+# ==============================================================================
+
+def test_plain_clears_roi_of_its_classes():
+    # ROI tiles of classes 0 to 3, a plain tile of class 2 and bit 3 set
+    entries = np.array([[1, 3, 5, 7, 4, 9]])
+
+    assert model.apply_plain(entries, 0x0).tolist() == [[1, 3, 5, 7, 4, 9]]
+    assert model.apply_plain(entries, 0x5).tolist() == [[0, 3, 4, 7, 4, 8]]
+    assert model.apply_plain(entries, 0xA).tolist() == [[1, 2, 5, 6, 4, 9]]
+    assert model.apply_plain(entries, 0xF).tolist() == [[0, 2, 4, 6, 4, 8]]
+
+
+def plain_stripe(rng):
+    rows = 32
+    luma = rng.integers(0, 256, size=(rows, 480))
+    cb = rng.integers(0, 256, size=(rows // 2, 240))
+    cr = rng.integers(0, 256, size=(rows // 2, 240))
+    entries = np.arange(60).reshape(2, 30) % 8
+    words = [int(w) for w in rng.integers(0, 1 << 62, size=256)]
+    return luma, cb, cr, entries, words, rows
+
+
+def test_plain_all_classes_is_a_plain_stripe():
+    luma, cb, cr, entries, words, rows = plain_stripe(np.random.default_rng(9))
+
+    shed = model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows, 0xF)
+    plain = model.process_stripe(luma, cb, cr, None, words, model.DEFAULT_TAPS, rows)
+    mapped = model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows)
+
+    for a, b in zip(shed, plain):
+        assert (a == b).all()
+    assert (mapped[0] != plain[0]).any()
+
+
+@pytest.mark.parametrize("detection_class", [0, 1, 2, 3])
+def test_plain_one_class_changes_only_its_tiles(detection_class):
+    luma, cb, cr, entries, words, rows = plain_stripe(np.random.default_rng(11))
+
+    mapped = model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows)
+    shed = model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows,
+                                1 << detection_class)
+
+    # Luma differs in every shed tile, elsewhere only in the seams and
+    # corners around one, and chroma not at all
+    changed = (mapped[0] != shed[0]).reshape(2, 32, 30, 32).any(axis=(1, 3))
+    shed_tiles = ((entries & 1) == 1) & (((entries >> 1) & 3) == detection_class)
+    padded = np.pad(shed_tiles, 1)
+    near = np.zeros_like(shed_tiles)
+    for dy in range(3):
+        for dx in range(3):
+            near |= padded[dy:dy + 2, dx:dx + 30]
+    assert shed_tiles.any()
+    assert changed[shed_tiles].all()
+    assert not (changed & ~shed_tiles & ~near).any()
+    assert (mapped[1] == shed[1]).all() and (mapped[2] == shed[2]).all()
+
+
+def test_plain_out_of_range():
+    luma, cb, cr, entries, words, rows = plain_stripe(np.random.default_rng(13))
+    with pytest.raises(ValueError):
+        model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows, 0x10)
