@@ -6,6 +6,7 @@ import argparse
 import math
 import sys
 from bisect import bisect_right
+from collections import Counter
 from itertools import accumulate
 
 from check_floorplan import (ROW_HEIGHT, SPARE_PREFIX, CheckError, box_of, clock_port, connect,
@@ -14,6 +15,8 @@ from check_floorplan import (ROW_HEIGHT, SPARE_PREFIX, CheckError, box_of, clock
 TIE_CELLS = ("TIEHI", "TIELO")
 SPARE_CLOCK = "core_clk"
 SAMPLE_STEP = 1.0
+USES_HEADER = ["instance", "pin", "net", "function"]
+UNSCANNED_REASON = "used by the metal-only change, which makes no scan connection"
 
 
 def add_fault(faults, rule, names, what):
@@ -65,7 +68,69 @@ def read_spares(layout_path, settings_path):
         "ties": ties,
         "spares": spares,
         "flops": [name for name in spares if "CLK" in cells[design["components"][name]["master"]]["pins"]],
+        "used": set(),
+        "listed": {},
+        "listed_inputs": set(),
     }
+
+
+def read_uses(path):
+    rows = []
+    header = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+
+            # The function text is free, so only the first three commas split
+            fields = [field.strip() for field in line.split(",", 3)]
+            if header is None:
+                header = fields
+                if header != USES_HEADER:
+                    raise CheckError(f"{path}:{number} has the header {line}, not {','.join(USES_HEADER)}")
+                continue
+            if len(fields) != 4 or not all(fields[:3]):
+                raise CheckError(f"{path}:{number} is not instance,pin,net,function")
+            instance, pin, net, function = fields
+            rows.append({"instance": instance, "pin": pin, "net": net, "function": function, "line": number})
+    if header is None:
+        raise CheckError(f"{path} has no header line")
+    return rows
+
+
+def def_name(name, known):
+    """The name as the DEF writes it, with its brackets escaped where needed."""
+    name = name.lstrip("\\")
+    escaped = name.replace("[", "\\[").replace("]", "\\]")
+    return escaped if name not in known and escaped in known else name
+
+
+def add_uses(layout, rows):
+    design, cells, links = layout["design"], layout["cells"], layout["links"]
+    spares = set(layout["spares"])
+    for row in rows:
+        row["instance"] = def_name(row["instance"], design["components"])
+        row["net"] = def_name(row["net"], design["nets"])
+        component = design["components"].get(row["instance"])
+        row["direction"] = cells[component["master"]]["pins"].get(row["pin"]) if component else None
+        row["spare"] = row["instance"] in spares
+
+    # A spare is used when any of its outputs is on a net
+    used = set()
+    for name in layout["spares"]:
+        master = design["components"][name]["master"]
+        for pin, direction in cells[master]["pins"].items():
+            if direction == "OUTPUT" and (name, pin) in links["net_of"]:
+                used.add(name)
+    layout["uses"] = rows
+    layout["used"] = used
+    layout["listed"] = {}
+    for row in rows:
+        if row["spare"] and row["direction"]:
+            layout["listed"].setdefault(row["instance"], []).append(row)
+    layout["listed_inputs"] = {(row["instance"], row["pin"]) for row in rows
+                               if row["spare"] and row["direction"] == "INPUT"}
 
 
 # -----------------------------------------------------------------------------
@@ -74,9 +139,17 @@ def read_spares(layout_path, settings_path):
 def check_count(layout, figures, faults):
     count = len(layout["spares"])
     minimum = layout["limits"]["minimum"]
-    figures.append(f"count: {count} spare cells (at least {minimum})")
-    if count < minimum:
-        faults.append(f"count: {count} spare cells, fewer than {minimum}")
+    if "uses" not in layout:
+        figures.append(f"count: {count} spare cells (at least {minimum})")
+        if count < minimum:
+            faults.append(f"count: {count} spare cells, fewer than {minimum}")
+        return
+
+    # After a metal-only change the minimum holds for the spares left unused
+    unused = count - len(layout["used"])
+    figures.append(f"count: {count} spare cells, {unused} of them unused (at least {minimum} unused)")
+    if unused < minimum:
+        faults.append(f"count: {unused} unused spare cells, fewer than {minimum}")
 
 
 def check_placement(layout, figures, faults):
@@ -92,9 +165,11 @@ def check_tie_offs(layout, figures, faults):
     not_tie = []
     tie_nets = set()
     for name in layout["spares"]:
+        if name in layout["used"] and name not in layout["listed"]:
+            continue
         master = design["components"][name]["master"]
         for pin, direction in cells[master]["pins"].items():
-            if direction != "INPUT" or pin == "CLK":
+            if direction != "INPUT" or pin == "CLK" or (name, pin) in layout["listed_inputs"]:
                 continue
             net = links["net_of"].get((name, pin))
             if net is None:
@@ -117,6 +192,8 @@ def check_outputs(layout, figures, faults):
     driving = []
     outputs = 0
     for name in layout["named"]:
+        if name in layout["used"]:
+            continue
         master = design["components"][name]["master"]
         for pin in (pin for pin, direction in cells[master]["pins"].items() if direction == "OUTPUT"):
             outputs += 1
@@ -127,7 +204,8 @@ def check_outputs(layout, figures, faults):
                 loads = [(inst, load) for inst, load in loads if not inst.startswith(SPARE_PREFIX)]
             if loads:
                 driving.append(f"{name}/{pin}")
-    figures.append(f"outputs: {outputs - len(driving)} of {outputs} spare and tie outputs drive no load")
+    kind = "unused spare and tie" if "uses" in layout else "spare and tie"
+    figures.append(f"outputs: {outputs - len(driving)} of {outputs} {kind} outputs drive no load")
     add_fault(faults, "outputs", driving, "spare outputs drive a load")
 
 
@@ -155,6 +233,86 @@ def check_chains(layout, figures, faults):
         faults.append(f"chains: {len(spliced)} spare cells on a scan chain, "
                       f"such as {spliced[0]} on chain {on_chain[spliced[0]]}")
     add_fault(faults, "chains", scan_fed, "spare flip-flops take SI from other than a tie cell")
+
+
+def check_list(layout, figures, faults):
+    design, ties = layout["design"], layout["ties"]
+    unknown = []
+    tie_rows = []
+    no_pin = []
+    clocks = []
+    twice = []
+    seen = set()
+    for row in layout["uses"]:
+        name, pin = row["instance"], row["pin"]
+        where = f"{name}/{pin} (line {row['line']})"
+        if name not in design["components"]:
+            unknown.append(where)
+        elif name in ties:
+            tie_rows.append(where)
+        elif row["direction"] is None:
+            no_pin.append(where)
+        elif row["spare"] and pin == "CLK":
+            clocks.append(where)
+        elif (name, pin) in seen:
+            twice.append(where)
+        seen.add((name, pin))
+    spares = sum(1 for row in layout["uses"] if row["spare"])
+    figures.append(f"list: {len(layout['uses'])} rows, {spares} on {len(layout['listed'])} spare cells, "
+                   f"{len(layout['uses']) - spares} on base cells")
+    add_fault(faults, "list", unknown, "rows name no instance of the layout")
+    add_fault(faults, "list", tie_rows, "rows name a tie cell")
+    add_fault(faults, "list", no_pin, "rows name no pin of the instance's master")
+    add_fault(faults, "list", clocks, f"rows name a spare clock pin, which stays on the {SPARE_CLOCK} tree")
+    add_fault(faults, "list", twice, "rows repeat a pin")
+
+
+def check_uses(layout, figures, faults):
+    design, cells, links = layout["design"], layout["cells"], layout["links"]
+    used, listed = layout["used"], layout["listed"]
+
+    unlisted = []
+    for name in sorted(used - listed.keys()):
+        master = design["components"][name]["master"]
+        for pin, direction in cells[master]["pins"].items():
+            if direction == "OUTPUT" and (name, pin) in links["net_of"]:
+                unlisted.append(f"{name}/{pin} on {links['net_of'][(name, pin)]}")
+    idle = sorted(name for name in listed if name not in used)
+
+    # Every output of a used spare is on the net listed for it, or open if
+    # the list gives it none
+    astray = []
+    for name in sorted(used & listed.keys()):
+        master = design["components"][name]["master"]
+        wanted = {row["pin"]: row["net"] for row in listed[name] if row["direction"] == "OUTPUT"}
+        for pin, direction in cells[master]["pins"].items():
+            actual = links["net_of"].get((name, pin))
+            if direction == "OUTPUT" and actual != wanted.get(pin):
+                astray.append(f"{name}/{pin} on {actual or 'no net'}, listed {wanted.get(pin) or 'open'}")
+
+    moved_off = []
+    base_off = []
+    for row in layout["uses"]:
+        if row["direction"] is None or row["instance"] in layout["ties"]:
+            continue
+        if row["spare"] and row["direction"] == "OUTPUT":
+            continue
+        actual = links["net_of"].get((row["instance"], row["pin"]))
+        if actual != row["net"]:
+            wrong = moved_off if row["spare"] else base_off
+            wrong.append(f"{row['instance']}/{row['pin']} on {actual or 'no net'}, listed {row['net']}")
+
+    kinds = Counter(design["components"][name]["master"] for name in used)
+    figures.append(f"used: {len(used)} spare cells"
+                   + "".join(f", {count} {master}" for master, count in sorted(kinds.items()))
+                   + f", {len(layout['spares']) - len(used)} unused")
+    for name in sorted(set(layout["flops"]) & used):
+        figures.append(f"unscanned: {name} {design['components'][name]['master']}, {UNSCANNED_REASON}")
+    add_fault(faults, "unlisted", unlisted, "outputs of spare cells missing from the list drive a net")
+    add_fault(faults, "listed-idle", idle, "listed spare cells drive no net")
+    add_fault(faults, "drives", astray, "outputs of used spare cells are not on their listed nets")
+    add_fault(faults, "inputs", moved_off, "listed spare inputs are not on their listed nets")
+    add_fault(faults, "base-pins", base_off, "listed base cell pins are not on their listed nets")
 
 
 def check_reach(layout, figures, faults):
@@ -200,18 +358,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--uses", help="list of spare uses of a metal-only change")
     args = parser.parse_args()
 
     try:
         layout = read_spares(args.layout, args.settings)
+        if args.uses:
+            add_uses(layout, read_uses(args.uses))
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"check_spares: FAIL (cannot check: {error})")
         return 2
 
     figures = []
     faults = []
-    for check in (check_count, check_placement, check_tie_offs, check_outputs, check_clock,
-                  check_chains, check_reach):
+    checks = [check_count, check_placement, check_tie_offs, check_outputs, check_clock, check_chains, check_reach]
+    if args.uses:
+        checks += [check_list, check_uses]
+    for check in checks:
         check(layout, figures, faults)
     return report("check_spares", figures, faults)
 

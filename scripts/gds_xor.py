@@ -3,10 +3,13 @@
 # gds_xor.py : layer-by-layer XOR of two GDS layouts
 # =============================================================================
 # Exit status: 0 when every layer is the same, 1 when any layer differs, 2
-# when a file cannot be read or has no top cell of the given name.
+# when a file cannot be read or has no top cell of the given name. With
+# --same, only the named layers decide, and the others are reported.
 import argparse
+import re
 import sys
 import time
+import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
@@ -22,7 +25,54 @@ parser.add_argument("second")
 parser.add_argument("--top", required=True)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--report", help="table of the layers, written as well as printed")
+parser.add_argument("--layer-map", help="KLayout layer properties (.lyp) that name the GDS layers")
+parser.add_argument("--same", nargs="+", metavar="LAYER",
+                    help="layers of the map that must not differ, such as M5 V4 Active")
 args = parser.parse_args()
+if args.same and not args.layer_map:
+    fail("--same needs --layer-map")
+
+
+# -----------------------------------------------------------------------------
+# Layer names
+# -----------------------------------------------------------------------------
+# Each entry of the map reads "19 / 0 M1 drawing" with its source "19/0@1". A
+# layer name covers every datatype of its GDS layer number.
+def read_layer_map(path):
+    names = {}
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        fail(f"{path}: {error}")
+    for entry in root.iter("properties"):
+        source = re.match(r"\s*(\d+)/(\d+)", entry.findtext("source") or "")
+        label = re.match(r"\s*\d+\s*/\s*\d+\s+(\S+)\s*(.*)", entry.findtext("name") or "")
+        if source and label:
+            names[(int(source.group(1)), int(source.group(2)))] = (label.group(1), label.group(2).strip())
+    if not names:
+        fail(f"{path} names no GDS layer")
+    return names
+
+
+layer_names = read_layer_map(args.layer_map) if args.layer_map else {}
+masks = {}
+for (number, _), (name, _) in layer_names.items():
+    masks.setdefault(number, name)
+unknown = [name for name in args.same or [] if name not in masks.values()]
+if unknown:
+    fail(f"{args.layer_map} has no layer {' '.join(unknown)}")
+kept = {number for number, name in masks.items() if name in (args.same or [])}
+
+
+def layer_name(layer, datatype):
+    if (layer, datatype) in layer_names:
+        return " ".join(layer_names[(layer, datatype)]).strip()
+    return f"{masks[layer]} {datatype}" if layer in masks else "-"
+
+
+def mask_name(layer):
+    return masks.get(layer, str(layer))
+
 
 # -----------------------------------------------------------------------------
 # Layouts
@@ -84,17 +134,37 @@ for layer in sorted(layers):
 # -----------------------------------------------------------------------------
 # Table
 # -----------------------------------------------------------------------------
-lines = [f"{'layer':<9} {'polygons A':>12} {'polygons B':>12} {'xor':>8} "
-         f"{'texts A':>9} {'texts B':>9} {'text diff':>9}"]
+named = bool(layer_names)
+lines = [f"{'layer':<9} " + (f"{'name':<16} " if named else "")
+         + f"{'polygons A':>12} {'polygons B':>12} {'xor':>8} {'texts A':>9} {'texts B':>9} {'text diff':>9}"
+         + ("  result" if named else "")]
 for (layer, datatype), count_a, count_b, count_xor, text_a, text_b, text_diff in rows:
-    lines.append(f"{layer:>4}/{datatype:<4} {count_a:>12} {count_b:>12} {count_xor:>8} "
-                 f"{text_a:>9} {text_b:>9} {text_diff:>9}")
+    line = f"{layer:>4}/{datatype:<4} " + (f"{layer_name(layer, datatype):<16} " if named else "")
+    line += f"{count_a:>12} {count_b:>12} {count_xor:>8} {text_a:>9} {text_b:>9} {text_diff:>9}"
+    if named:
+        result = "differs" if count_xor or text_diff else "same"
+        line += f"  {result}{' (kept)' if layer in kept else ''}"
+    lines.append(line)
 differing = [row for row in rows if row[3] or row[6]]
 lines.append(f"{len(rows)} layers, {len(differing)} differ "
              f"({time.time() - start:.0f} s, {args.threads} threads)")
+
+# The masks to make again, one for each GDS layer number that differs
+if named:
+    changed = sorted({layer for (layer, _), *_ in differing})
+    lines.append(f"differing layers: {' '.join(mask_name(layer) for layer in changed) or 'none'}")
+
+# Only the kept layers decide
+failed = differing
+if args.same:
+    failed = [row for row in differing if row[0][0] in kept]
+    broken = sorted({row[0][0] for row in failed})
+    lines.append(f"kept layers: {' '.join(args.same)}")
+    lines.append(f"FAIL: same: kept layers differ: {' '.join(mask_name(layer) for layer in broken)}" if failed
+                 else "same: no kept layer differs")
 text = "\n".join(lines)
 print(text)
 if args.report:
     with open(args.report, "w") as stream:
         stream.write(text + "\n")
-sys.exit(1 if differing else 0)
+sys.exit(1 if failed else 0)

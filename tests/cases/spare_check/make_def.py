@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
 
 from check_floorplan import SPARE_PREFIX, CheckError
-from check_spares import centre_of, read_spares
+from check_spares import add_uses, centre_of, read_spares, read_uses
 
 
 class BadCase(Exception):
@@ -126,20 +126,27 @@ def untied(copy, layout):
     copy.drop_term(layout["links"]["net_of"][(name, pin)], name, pin)
 
 
-def output_used(copy, layout):
-    # An inverter's output takes over the first data input of a real cell.
-    design, links = layout["design"], layout["links"]
-    inverter = next(name for name in layout["spares"] if design["components"][name]["master"].startswith("INV"))
+def real_input(layout, skipped=()):
+    """The first data input of a real cell that a real cell drives, as (net, instance, pin)."""
+    links = layout["links"]
     for net, terms in links["loads"].items():
         source = links["driver"].get(net, ("PIN", None))[0]
-        if source == "PIN" or source.startswith(SPARE_PREFIX):
+        if source == "PIN" or source.startswith(SPARE_PREFIX) or source in skipped:
             continue
         for inst, pin in terms:
-            if inst != "PIN" and not inst.startswith(SPARE_PREFIX) and pin not in ("CLK", "clk", "SI", "SE"):
-                copy.drop_term(net, inst, pin)
-                copy.add_net(f"{inverter}_output", [(inverter, "Y"), (inst, pin)])
-                return
+            if (inst != "PIN" and not inst.startswith(SPARE_PREFIX) and inst not in skipped
+                    and pin not in ("CLK", "clk", "SI", "SE")):
+                return net, inst, pin
     raise BadCase("no real cell input to drive")
+
+
+def output_used(copy, layout):
+    # An inverter's output takes over the first data input of a real cell.
+    design = layout["design"]
+    inverter = next(name for name in layout["spares"] if design["components"][name]["master"].startswith("INV"))
+    net, inst, pin = real_input(layout)
+    copy.drop_term(net, inst, pin)
+    copy.add_net(f"{inverter}_output", [(inverter, "Y"), (inst, pin)])
 
 
 def spliced(copy, layout):
@@ -185,6 +192,96 @@ MAKERS = {
 
 
 # -----------------------------------------------------------------------------
+# Metal-only change: the list applied, and bad copies of it
+# -----------------------------------------------------------------------------
+# Each maker returns the connections to make, as (instance, pin, net). A net
+# that the layout does not have is added.
+def apply_moves(copy, layout, moves):
+    added = {}
+    for inst, pin, net in moves:
+        current = layout["links"]["net_of"].get((inst, pin))
+        if current is not None:
+            copy.drop_term(current, inst, pin)
+        if net in copy.text.net_line:
+            copy.add_term(net, inst, pin)
+        else:
+            added.setdefault(net, []).append((inst, pin))
+    for net, terms in added.items():
+        copy.add_net(net, terms)
+
+
+def listed_moves(rows):
+    return [(row["instance"], row["pin"], row["net"]) for row in rows]
+
+
+def last_output(rows):
+    outputs = [row for row in rows if row["spare"] and row["direction"] == "OUTPUT"]
+    if not outputs:
+        raise BadCase("the list drives no net from a spare")
+    return outputs[-1]
+
+
+def uses_good(layout, rows):
+    return listed_moves(rows)
+
+
+def uses_unlisted(layout, rows):
+    # A buffer or inverter of the first listed cluster, not in the list,
+    # takes over a data input of a real cell.
+    design = layout["design"]
+    listed = {row["instance"] for row in rows}
+    cluster = cluster_of(next(row["instance"] for row in rows if row["spare"]))
+    spare = next((name for name in layout["spares"] if cluster_of(name) == cluster and name not in listed
+                  and design["components"][name]["master"].startswith(("BUF", "INV"))), None)
+    if spare is None:
+        raise BadCase(f"cluster {cluster} has no buffer or inverter outside the list")
+    _, inst, pin = real_input(layout, listed)
+    return listed_moves(rows) + [(spare, "Y", f"{spare}_unlisted"), (inst, pin, f"{spare}_unlisted")]
+
+
+def uses_idle(layout, rows):
+    # The last listed spare output stays open.
+    last = last_output(rows)
+    return [move for move in listed_moves(rows) if move[:2] != (last["instance"], last["pin"])]
+
+
+def uses_drives(layout, rows):
+    # The last listed spare output drives a real cell input in place of its
+    # listed net, which keeps its loads and loses its driver.
+    last = last_output(rows)
+    stray = f"{last['instance']}_stray"
+    _, inst, pin = real_input(layout, {row["instance"] for row in rows})
+    moves = [(name, port, stray if (name, port) == (last["instance"], last["pin"]) else net)
+             for name, port, net in listed_moves(rows)]
+    return moves + [(inst, pin, stray)]
+
+
+def uses_inputs(layout, rows):
+    # The first listed spare input stays on its tie net.
+    first = next((row for row in rows if row["spare"] and row["direction"] == "INPUT"), None)
+    if first is None:
+        raise BadCase("the list moves no spare input")
+    return [move for move in listed_moves(rows) if move[:2] != (first["instance"], first["pin"])]
+
+
+def uses_base(layout, rows):
+    # The base cell pins stay where they were.
+    if all(row["spare"] for row in rows):
+        raise BadCase("the list moves no base cell pin")
+    return [(row["instance"], row["pin"], row["net"]) for row in rows if row["spare"]]
+
+
+USE_MAKERS = {
+    "good": uses_good,
+    "unlisted": uses_unlisted,
+    "listed-idle": uses_idle,
+    "drives": uses_drives,
+    "inputs": uses_inputs,
+    "base-pins": uses_base,
+}
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
@@ -192,16 +289,29 @@ def main():
     parser.add_argument("good_def")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--rule", choices=MAKERS, action="append")
+    parser.add_argument("--uses", help="list of spare uses: write it applied, and its bad copies")
+    parser.add_argument("--rule", choices=list(MAKERS) + list(USE_MAKERS), action="append")
     args = parser.parse_args()
 
     layout = read_spares(args.good_def, args.settings)
     text = DefText(args.good_def)
     os.makedirs(args.folder, exist_ok=True)
-    for rule in args.rule or MAKERS:
+    if args.uses:
+        add_uses(layout, read_uses(args.uses))
+        rows = layout["uses"]
+        for row in rows:
+            if row["direction"] is None:
+                raise BadCase(f"{args.uses}:{row['line']} names no pin of the layout")
+    for rule in args.rule or (USE_MAKERS if args.uses else MAKERS):
         copy = Copy(text)
-        MAKERS[rule](copy, layout)
-        path = os.path.join(args.folder, f"spares_{rule}.def")
+        if rule in USE_MAKERS:
+            if not args.uses:
+                raise BadCase(f"the rule {rule} needs --uses")
+            apply_moves(copy, layout, USE_MAKERS[rule](layout, rows))
+            path = os.path.join(args.folder, f"uses_{rule}.def")
+        else:
+            MAKERS[rule](copy, layout)
+            path = os.path.join(args.folder, f"spares_{rule}.def")
         copy.write(path)
         print(f"make_def: {path}")
 
