@@ -24,13 +24,15 @@ all: place check
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
 test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
-      equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early
+      equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early \
+      eco2-unit eco2-bench-check eco2-bench-old eco2-spares-fails-placed eco2-xor-fails
 
-# Everything from a clean checkout to the whole sign-off run of release 2.0,
-# the compact derivative, with releases 1.0 and 1.1 rebuilt on the way.
-# SIGNOFF_ARGS can add --record or --release.
-signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat
-	signoff run signoff/sru_compact.toml $(SIGNOFF_ARGS)
+# Everything from a clean checkout to the whole sign-off run of release 2.1,
+# the metal-only change on 2.0, with releases 1.0, 1.1 and 2.0 rebuilt on the
+# way. SIGNOFF_ARGS can add --record or --release.
+signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
+         eco2-check-final eco2-spares-fails eco2-lef-fails
+	signoff run signoff/sru_eco2.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -165,6 +167,9 @@ include flow/eco1.mk
 
 # Release 2.0, the compact derivative with spare cells
 include flow/compact.mk
+
+# Release 2.1, CTRL.PLAIN as a metal-only change on 2.0's database
+include flow/eco2.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads
 include tools/equivalence.mk
