@@ -294,3 +294,69 @@ covers it.
 |      | lie under the tile maps, so their  |          | for the derivative, as in the base,  |                                    |
 |      | buffers stand up to 44 um away.    |          | and shift runs at 10 ns.             |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
+
+3. Metal-only change
+====================
+
+The plan of the metal-only change (*Psephite-SRU Plan*, section 17) went
+through two reviews. The first draft refused writes of ROWS and the four tap
+registers while the block ran. The first review found that its premise was
+false (rows E1 to E5), and the function became the PLAIN field of CTRL. A
+fresh reviewer then read the new plan and gave rows F1 to F4. The next table
+gives each fault with its fix and what covers it.
+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| E1   | The draft's term used              | high     | The draft was dropped (E2). Logic    | The locked bench runs on 2.1's     |
+|      | ``core_idle``, which is 0 while a  |          | that needs "no stripe in progress"   | source, ``reset_cfg`` among them   |
+|      | start-of-stripe packet waits at    |          | takes ``core_quiet``, as             | (bench check of the whole run)     |
+|      | the closed port, so the locked run |          | COEF_COMMIT does. PLAIN needs        |                                    |
+|      | ``reset_cfg`` would get SLVERR.    |          | neither.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| E2   | The tap and ROWS hazard does not   | high     | The function is PLAIN, a per-class   | The bench runs of 2.0 on 2.1's     |
+|      | exist: the scheduler copies the    |          | plain-tile mask taken at stripe      | source, unchanged but for the CTRL |
+|      | taps and the receiver latches ROWS |          | start, with the ID revision. Tap and | and ID reads                       |
+|      | at stripe start, so the draft      |          | ROWS writes keep 2.0's behaviour.    |                                    |
+|      | turned a specified OKAY into       |          |                                      |                                    |
+|      | SLVERR.                            |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| E3   | A ROWS change between a map header | low      | No logic change. The integration     | Integration notes, section 13      |
+|      | and its stripes is not specified.  |          | notes state from the RTL what such a |                                    |
+|      |                                    |          | change does, and the driver changes  |                                    |
+|      |                                    |          | ROWS before the NPU's next header.   |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| E4   | The draft refused writes during a  | medium   | The draft was dropped. A CTRL write  | csr unit bench ``test_core_reset`` |
+|      | core reset, while cfg registers    |          | during a core reset sets PLAIN like  | on 2.1's source (CI)               |
+|      | stay writable then.                |          | RUN.                                 |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| E5   | 2.0 marks 1,740 spare gates and    | medium   | The ECO stage clears dont_touch on   | The ECO stage's run (record eco2); |
+|      | 290 tie nets dont_touch, and       |          | the listed spares and their tie nets | the frozen check (base_layers) of  |
+|      | ``repair_timing`` inserts cells,   |          | only. Hold and slew fixes would be   | the whole run                      |
+|      | which the base-layer freeze        |          | entries of the spare list, and no    |                                    |
+|      | forbids.                           |          | repair command runs.                 |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| F1   | A core_clk spare loaded by the     | high     | Each PLAIN bit is a core_clk spare   | Bench case with a CTRL read        |
+|      | CTRL write condition changes PLAIN |          | loaded from csr's registered         | answered at the write's            |
+|      | 714 ps before ``axil_bvalid``, so  |          | response state, one core_clk edge    | ``bvalid`` edge; the equivalence   |
+|      | a read answered at that edge       |          | after ``bvalid``, with a synchronous | check of the whole run             |
+|      | returns the new value.             |          | reset from the cfg domain's          |                                    |
+|      |                                    |          | synchronized reset. The RTL patch    |                                    |
+|      |                                    |          | describes the same registers.        |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| F2   | The design description holds       | medium   | The PLAIN cases go into the          | ``signoff run --only               |
+|      | twelve runs already, the command's |          | existing runs, and the throughput    | lock,design,bench`` on sru_eco2 in |
+|      | maximum, so new runs fail the      |          | above the ROI budget prints under    | CI                                 |
+|      | design check.                      |          | its own figure name.                 |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| F3   | The four-state reset bench reads   | medium   | The bench reads CTRL after the reset | ``make eco2-gate-reset``, and      |
+|      | no register, so a PLAIN spare      |          | and needs every bit known and PLAIN  | ``make eco2-plain-reset-fails`` on |
+|      | without its reset gate stays X     |          | 0. The top bench's CTRL read masks   | 2.1's netlist with PLAIN[0]'s      |
+|      | unseen, and the top bench masks    |          | cover PLAIN.                         | reset cut                          |
+|      | its CTRL reads with 0x1.           |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| F4   | The csr unit bench expects CTRL to | low      | ``eco/eco2/bench.patch`` changes and | Unit benches on 2.1's source in CI |
+|      | read 0 after a write of            |          | lists csr_tb's CTRL and ID checks.   | (``make eco2-unit``)               |
+|      | 0xFFFF_FFFE and ID 0x53525501, so  |          |                                      |                                    |
+|      | the unit target fails on 2.1.      |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+

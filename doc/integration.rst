@@ -597,3 +597,88 @@ release_2_0), and its manifest has the SHA-256 checksum
 are checked against the manifest as in section 11. The hand-off GDS
 (40b746cb896c0f70a450bf5687ffa3be1afa80807ccee74799ed950bd7bbee61) is the
 file that sign-off read, and ``make compact-gds`` rebuilds it byte for byte.
+
+13. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with one change of function, made in the metal and
+via layers of M1 to M4 alone (run eco2). CTRL gains the PLAIN field, and ID
+reads 0x53525502, whose low byte is the revision (*Psephite-SRU Interface*,
+sections 7.2 and 7.3). Everything else is 2.0's: outline, pins and their
+order, abstract, supply straps, clocks, resets, modes, memories, budgets and
+the rest of the register map. Release 2.1 is therefore a drop-in for 2.0. The
+hand-off views of ``make handoff`` are those of 2.1, and 2.0's are built with
+the variables that ``flow/handoff.mk`` names.
+
+13.1 What changes for software
+------------------------------
+
+CTRL holds RUN in bit 0 and PLAIN in bits 7:4, and a write of CTRL sets both.
+Software that writes CTRL with 0 or 1, as 2.0's driver does, leaves PLAIN at
+0, and every tile that its map marks as ROI stays an ROI tile. With bit 4+k
+at 1, every tile of detection class k is a plain tile, whatever its ROI flag,
+without a change of the coefficients or of the NPU's maps. A stripe takes
+PLAIN at its start, as it takes ROWS and the taps, so a change acts from the
+next stripe (interface section 10.2). PLAIN changes one core_clk edge after
+``axil_bvalid`` of the CTRL write, and only cfg_rst_n resets it. A driver tells
+2.1 from 2.0 by ID's low byte.
+
+13.2 Throughput with PLAIN
+--------------------------
+
+A plain tile takes a lane 512 core_clk cycles and an ROI tile twice that, and
+two lanes share the tiles. With a share r of ROI tiles, a stripe is therefore
+processed at 2 x 1,024 / (512 x (1 + r)) luma output pixels a cycle, which is
+2.857 at r = 0.4 against the 2.85 that eight 4K30 channels need. At r = 0.7
+it falls to 2.353, and the block falls behind. The driver keeps the share of
+tiles that stay ROI at 0.4 or less by setting PLAIN for the classes that
+matter least, since the share after PLAIN is r times the part of the ROI
+tiles whose class is not plain. The bench measures both cases on a workload
+with about 70% ROI tiles, as the next table gives.
+
+TABLE_THROUGHPUT
+
+13.3 ROWS between a map header and its stripes
+----------------------------------------------
+
+The tile map sizes a map when it decodes the map's header, a few core_clk
+cycles after the link takes it. The completion count of 15*TR data words and
+the band bound of the map's slot come from ROWS as it stood then, and stay
+with the map. Entries are stored and read by raster index 120b + 30*stripe +
+c, which does not depend on ROWS, so an entry is never applied to another
+tile. A read of a band at or past the map's band bound returns (0, 0), a plain
+tile. A ROWS change between a header and the stripes that use its map
+therefore ends as the next table shows, where TRh is the tile-row count at the
+header and TRs the count that the stripes took.
+
+=========================  ================================  ======================================
+Case                       Map                               Counters and output
+=========================  ================================  ======================================
+TRs > TRh, NPU sends       complete after 15*TRh words, the  MAP_EXTRA counts each later word.
+15*TRs words               rest dropped                      Bands TRh and later are plain.
+TRs > TRh, NPU sends       complete after its last word      none. Bands TRh and later are plain.
+15*TRh words
+TRs < TRh, NPU sends       never complete, cut short by the  MAP_MISSES counts each of the frame's
+15*TRs words               next header                       stripes, MAP_SHORT the cut map. The
+                                                             whole frame is plain.
+TRs < TRh, NPU sends       complete after its last word      none. The output is correct.
+15*TRh words
+=========================  ================================  ======================================
+
+The table follows from the RTL of the tile map, the receivers and the
+scheduler. The two cases in which the NPU sends 15*TRs words were run on a
+reduced copy of the tile map's unit bench, which was not kept. The driver
+writes ROWS after the first beat of the last stripe at the old height has
+been taken, and the NPU holds the header of the first map at the new height
+until ``axil_bvalid`` of that write has risen. A map whose header was taken
+before the write is sent again after it.
+
+13.4 Layout and views
+---------------------
+
+The change uses 55 of 2.0's spare cells (8 registers and 47 gates) and
+rewires 7 pins of base cells, and it adds, removes, moves and resizes no cell.
+Only the masks of M1 to M4 and V1 to V3 change. The LEF abstract is 2.0's, so
+the SoC's floorplan, routing and power grid at the block stay as they are.
+The timing views differ from 2.0's only through the changed nets, and the
+figures of the sign-off run are given in the README.

@@ -1100,3 +1100,215 @@ routing is judged by the global route at placement in CI, and is run through
 detailed routing only in ``make signoff``. ``make signoff`` adds the derivative's clock trees,
 routing, repair, GDS, checks and equivalence proof, and signs off the
 derivative.
+
+17. Metal-only change (release 2.1)
+===================================
+
+Release 2.1 adds CTRL.PLAIN (*Psephite-SRU Interface*, sections 7.2, 8.1 and
+10.2) to release 2.0 in the metal and via layers alone, so that only the masks
+of the lower metals and their vias are made again. Its source is 1.0's RTL
+with ``eco/rtl.patch`` and then ``eco/eco2/rtl.patch`` applied to a copy, and
+its bench is patched in the same order. The twice-patched RTL is synthesized
+as a reference netlist, which the equivalence check compares with the final
+netlist. The layout starts from 2.0's final routed database as ``make``
+rebuilds it. Every base-layer shape, the pins, the outline, the clock tree and
+every wire and via on M5 to M7 and V4 to V6 stay as they are. Only listed
+spare cells change their connections, and only nets on M1 to M4 change their
+wires. No cell is added, removed, moved or resized, and no repair command runs.
+
+17.1 Logic
+----------
+
+The change holds eight registers and 47 gates, as the next table gives. The
+RTL patch describes the same registers, so that equivalence compares like
+with like.
+
+=====================  =========  ==================================================
+Part                   Cells      Function
+=====================  =========  ==================================================
+PLAIN registers        4 + 11     core_clk registers beside csr, loaded from csr's
+                                  registered response state (write_state at
+                                  RESPOND, bresp OKAY, wr_addr at CTRL), cleared
+                                  synchronously by the cfg domain's synchronized
+                                  reset
+Read values            16         CTRL's bits 7:4 read PLAIN, and ID's bits 1:0
+                                  read 2 in place of 1
+Spine crossing         8          a buffer at each end of the third spine channel
+                                  on each of the four PLAIN nets
+Stripe-start copies    4 + 5      core_clk registers beside the scheduler, loaded
+                                  at stripe start and cleared by core reset
+ROI flag               7          the head entry's flag AND NOT the copy of its
+                                  class, into tile_roi
+=====================  =========  ==================================================
+
+A PLAIN register loads one core_clk edge after ``axil_bvalid`` rises, because
+its load term is the response state that rises with ``axil_bvalid``. A read
+answered at that edge therefore still returns the old value (review row F1).
+A spare register has no reset pin, so the reset acts on its D input. The
+change is described gate by gate in ``eco/eco2/logic.txt``, from which
+``scripts/eco2_map.py`` writes the list of spare uses, ``eco/eco2/spares.csv``.
+
+17.2 Netlist points
+-------------------
+
+The change reads the nets of 2.0's netlist in the next table, each found by
+its function of the registers behind it, and chosen among nets of that
+function for wires that stay on M1 to M4. A net whose pins change loses its
+wires and is routed again, so a net that runs on M5 or above cannot take part
+without a change to a kept layer.
+
+============  ================================================  ===========
+Net           Function                                          Layers
+============  ================================================  ===========
+_036450_      write_state[1]                                    M1 to M3
+_064845_      wr_addr equal to 0x004                            M1 to M3
+_021942_      write_state[0], inverted (QN)                     M1 to M4
+_000004_      axil_bresp[1], inverted (QN)                      M1 to M4
+_000003_      axil_bresp[0], inverted (QN)                      M1 to M3
+_000568_ to   wr_data[4] to wr_data[7], inverted (QN)           M1 to M4
+_000571_
+_029664_      cfg domain out of reset                           M1 to M4
+_036443_      a read waits for its answer                       M1 to M4
+_022206_      cfg domain in reset                               M1 to M4
+_079731_      rd_addr equal to 0x004                            M1 to M3
+_064746_      rd_addr equal to 0x000                            M1 to M3
+net40623,     next values of axil_rdata[4] to [7]               M1 to M4
+net40578,
+net40591,
+net58170
+net19424      next value of axil_rdata[1], ahead of its hold    M1 to M4
+              buffer (the net behind the buffer runs on M5)
+_104131_      next value of axil_rdata[0]                       M1 to M3
+_056864_      stripe start or core reset                        M1 to M4
+net6007       core domain out of reset                          M1 to M4
+_033027_,     class bits of the head entry                      M1 to M2
+_033028_
+_058053_      ROI flag of the head entry                        M1 to M3
+============  ================================================  ===========
+
+The plan placed the AND of the ROI flag where the scheduler takes a map entry.
+The entry's nets (``_000927_`` and ``_000928_``) run on M5 and M6 from the
+tile map, so the AND sits where the head entry is handed to ``tile_roi``. The
+scheduler offers no tile during a stripe start, and the copies change only
+then, so the two points give the same tiles, and the RTL patch places the AND
+at the same point as the layout.
+
+17.3 Spare cells
+----------------
+
+Each gate takes the nearest free spare of its kind, and then gates move or
+swap while the summed half-perimeter of their nets falls. The buffers of the
+spine crossing are placed at the channel's ends by hand. The next table lists
+the spares, where reach is the longest Manhattan distance from the spare to
+another cell on its nets.
+
+==============  ======  ============  =======  ================  ==========
+Gate            Kind    Spare         Cluster  Place (um)        Reach (um)
+==============  ======  ============  =======  ================  ==========
+plain_resp      NAND2   spare_91_6         91  140.24, 187.65          11.0
+plain_okay      NAND2   spare_91_5         91  139.91, 187.65          12.5
+plain_state     NOR2    spare_91_7         91  140.56, 187.65          16.5
+plain_load_n    NAND2   spare_90_6         90  140.24, 171.45          22.6
+plain_load      INV     spare_97_9         97  162.81, 171.45          22.6
+plain_take      NAND2   spare_97_6         97  161.84, 171.45          35.9
+plain_keep      NAND2   spare_97_5         97  161.51, 171.45          35.6
+plain_next0     OAI22   spare_90_3         90  142.40, 171.18          30.2
+plain_next1     OAI22   spare_97_3         97  164.00, 171.18          72.9
+plain_next2     OAI22   spare_89_3         89  142.40, 154.98          43.0
+plain_next3     OAI22   spare_91_3         91  142.40, 187.38          37.8
+plain_reg0      SDFH    spare_90_0         90  139.91, 171.18          32.7
+plain_reg1      SDFH    spare_97_0         97  161.51, 171.18          70.4
+plain_reg2      SDFH    spare_89_0         89  139.91, 154.98          45.5
+plain_reg3      SDFH    spare_91_0         91  139.91, 187.38          34.6
+read_wait       INV     spare_90_9         90  141.21, 171.45          20.8
+read_take       NOR2    spare_90_8         90  140.89, 171.45          17.2
+read_ctrl       NAND2   spare_89_5         89  139.91, 155.25          61.5
+read_id         NAND2   spare_90_5         90  139.91, 171.45          21.6
+rdata4_old      INV     spare_104_9       104  184.41, 171.45          33.2
+rdata4_next     OAI21   spare_97_12        97  163.57, 171.45          52.7
+rdata5_old      INV     spare_104_10      104  184.57, 171.45          31.1
+rdata5_next     OAI21   spare_104_12      104  185.17, 171.45          94.3
+rdata6_old      INV     spare_115_10      115  206.17, 155.25          26.2
+rdata6_next     OAI21   spare_103_12      103  185.17, 155.25          78.7
+rdata7_old      INV     spare_90_10        90  141.37, 171.45          30.2
+rdata7_next     OAI21   spare_90_12        90  141.97, 171.45          59.4
+rdata1_old      INV     spare_83_9         83  119.61, 171.45          26.1
+rdata1_next     NAND2   spare_83_5         83  118.31, 171.45          30.9
+rdata0_cut      NAND2   spare_83_6         83  118.64, 171.45          25.8
+rdata0_next     INV     spare_83_10        83  119.77, 171.45          24.4
+plain_send0     BUF     spare_88_13        88  142.40, 140.94          99.7
+plain_send1     BUF     spare_8_13          8  138.08, 124.20          94.3
+plain_send2     BUF     spare_81_13        81  120.80, 140.94          99.1
+plain_send3     BUF     spare_89_13        89  142.40, 155.25         130.2
+plain_land0     BUF     spare_87_13        87  143.05,  41.85          99.7
+plain_land1     BUF     spare_6_13          6  138.08,  65.34          58.9
+plain_land2     BUF     spare_80_13        80  120.80,  41.85          99.1
+plain_land3     BUF     spare_86_13        86  143.05,  25.65         130.2
+stripe_take     NAND2   spare_79_5         79  118.31,  25.65          35.0
+stripe_next0    OAI22   spare_80_3         80  120.80,  41.58          37.8
+stripe_next1    OAI22   spare_79_3         79  120.80,  25.38          57.2
+stripe_next2    OAI22   spare_68_3         68   99.20,  41.58          37.8
+stripe_next3    OAI22   spare_67_3         67   99.20,  25.38          44.1
+stripe_reg0     SDFH    spare_80_0         80  118.31,  41.58          18.1
+stripe_reg1     SDFH    spare_79_0         79  118.31,  25.38           2.5
+stripe_reg2     SDFH    spare_68_0         68   96.71,  41.58          18.1
+stripe_reg3     SDFH    spare_67_0         67   96.71,  25.38           2.5
+class0_n        INV     spare_79_10        79  119.77,  25.65          21.7
+class1_n        INV     spare_80_10        80  119.77,  41.85          12.6
+plain_sel01     AOI22   spare_79_2         79  120.26,  25.38          22.4
+plain_sel23     AOI22   spare_67_2         67   98.66,  25.38          37.8
+plain_sel       AOI22   spare_80_2         80  120.26,  41.58          37.8
+head_roi_n      NAND2   spare_80_6         80  118.64,  41.85          12.0
+head_roi        INV     spare_80_9         80  119.61,  41.85          12.4
+==============  ======  ============  =======  ================  ==========
+
+The change uses 55 spares in 19 clusters, as 8 SDFHx1, 11 NAND2x1, 11 INVx1,
+8 OAI22x1, 8 BUFx2, 4 OAI21x1, 3 AOI22x1 and 2 NOR2x1, and leaves 1,830
+unused, against the 1,400 that the spare check requires. The used registers
+stay off the scan chains, since a metal-only change makes no scan connection,
+and the spare check lists them as unscanned.
+
+17.4 Spine crossing
+-------------------
+
+The PLAIN registers stand at y 155 to 187 um under the north pins, and their
+copies at y 25 to 42 um beside the tile maps. The memories block M1 to M4
+between y 50.5 and 138.5 um, so the four nets cross in the third spine
+channel (x 132.3 to 142.0 um). Each net has a BUFx2 at each end of the
+channel, from clusters 88, 8, 81, 89 at the north end and 87, 6, 80, 86 at the
+south end. The routed PLAIN nets are 183 to 223 um long, in three pieces of
+at most 137 um.
+
+17.5 Routing
+------------
+
+The stage reads 2.0's database, clears dont_touch on the listed spares and
+their 24 tie nets only (review row E5), moves the listed pins and destroys the
+wires of the 104 nets whose pins change. A changed net with a wire above M4
+stops the stage with its name. Every other signal net is then made special,
+with its shapes as special wires, so that the router can neither move nor
+reroute it, and gets its own wire back after the route. The changed nets are
+routed on M2 to M4, with pin access on M1. None needed M5.
+
+17.6 Timing and hold
+--------------------
+
+TIMING_TEXT
+
+17.7 Checks and CI
+------------------
+
+The checks of section 16 hold for the final layout. The spare check reads the
+list of uses: every used spare drives exactly its listed nets, unused spares
+stay tied with open outputs, at least 1,400 stay unused, none is on a chain,
+and a used spare missing from the list fails. Scan shift passes through the 16
+chains of 2.0. The four-state reset bench reads CTRL after its reset and
+needs PLAIN known and 0, and it fails on 2.1's netlist with PLAIN[0]'s reset
+cut. A layer-by-layer XOR against 2.0's GDS must find every layer below M1
+and M5 to M7 with V4 to V6 unchanged, and lists the layers that differ. The
+abstract is compared with 2.0's line by line.
+
+CI runs the twice-patched bench and unit benches, the spare check's bad cases
+on 2.0's placed layout, and ``signoff run --only lock,design,bench`` on
+sru_eco2. The ECO stage needs 2.0's routed database, whose flow takes about 10
+minutes, so it runs in ``make signoff`` only.
