@@ -636,7 +636,18 @@ matter least, since the share after PLAIN is r times the part of the ROI
 tiles whose class is not plain. The bench measures both cases on a workload
 with about 70% ROI tiles, as the next table gives.
 
-TABLE_THROUGHPUT
+==========================================  ===========  ==========================
+Workload (bench run basic)                  Figure       Luma pixels a cycle
+==========================================  ===========  ==========================
+40% ROI tiles, PLAIN 0 (workload run)       budget       2.857
+About 70% ROI tiles, PLAIN 0                roi70        2.353
+About 70% ROI tiles, PLAIN 0xC              roi70_plain  2.934
+==========================================  ===========  ==========================
+
+With PLAIN at 0xC, classes 2 and 3 are plain, and 11 of the stripe's 30
+columns of tiles stay ROI. The figures are those of the bench in the whole
+sign-off run of run eco2, under the names ``bench_luma_px_per_cycle``,
+``bench_roi70_luma_px_per_cycle`` and ``bench_roi70_plain_luma_px_per_cycle``.
 
 13.3 ROWS between a map header and its stripes
 ----------------------------------------------

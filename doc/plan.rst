@@ -1293,7 +1293,25 @@ routed on M2 to M4, with pin access on M1. None needed M5.
 17.6 Timing and hold
 --------------------
 
-TIMING_TEXT
+The PLAIN registers load from cfg_clk registers and feed the stripe-start
+copies and the read values on core_clk and cfg_clk, so every path of the
+change is timed in one core_clk period of 714 ps (cfg_clk is core_clk divided
+by two with aligned edges). The budget and what the whole sign-off run
+measured through the new nets are given in the next table (run eco2).
+
+==================================  ==================  ==================
+Path                                SS setup            FF hold
+==================================  ==================  ==================
+Into a PLAIN register               +161.5 ps           +8.2 ps
+Read values of CTRL and ID          +161.6 ps           +45.3 ps
+Into a stripe-start copy            +183.4 ps           +26.4 ps
+Copy and head entry to tile_roi     +186.3 ps           +51.4 ps
+Design, worst path anywhere         +3.9 ps             +4.9 ps
+==================================  ==================  ==================
+
+The change leaves at least 161 ps of setup slack at SS and 8 ps of hold slack
+at FF, so no spare buffer serves as a hold or slew fix. The design's worst
+paths are 2.0's, which the change does not touch.
 
 17.7 Checks and CI
 ------------------

@@ -285,3 +285,17 @@ eco2-paths: $(ECO2_FINAL)/$(TOP).odb
 	for report in $(ECO2_PATHS)/*_ends.rpt; do \
 	  echo "$$(basename $$report): $$(grep -E '\((MET|VIOLATED)\)' $$report | awk '{ print $$(NF - 1), $$1 }' | sort -g | head -n 1)"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Picture of the final layout with the used spares
+# -----------------------------------------------------------------------------
+ECO2_USED = $(sort $(shell sed -n 's/^\(spare_[0-9]*_[0-9]*\),.*/\1/p' $(ECO2_USES)))
+
+.PHONY: eco2-picture
+
+eco2-picture: $(PICTURES)/layout_eco2.png
+
+$(PICTURES)/layout_eco2.png: $(ECO2_FINAL)/$(TOP).odb $(ECO2_USES) scripts/layout_picture.py scripts/def_reader.py
+	mkdir -p $(@D)
+	python3 scripts/layout_picture.py --def $(ECO2_FINAL)/$(TOP).def --lefs $(CELL_LEFS) --mark $(ECO2_USED) \
+	  --mark-pixels 5 --mark-label "spare cells used by 2.1" --out $@

@@ -53,3 +53,23 @@ sru_eco1,setup_slack_ns,0.003636
 sru_eco1,synth_cells,100434
 sru_eco1,timed_endpoints,139244
 sru_eco1,wire_length_um,1.01952e+06
+sru_eco2,bench_cycles,110555
+sru_eco2,bench_luma_px_per_cycle,2.857
+sru_eco2,bench_roi70_luma_px_per_cycle,2.353
+sru_eco2,bench_roi70_plain_luma_px_per_cycle,2.934
+sru_eco2,bench_steady_end_ns,74482.3
+sru_eco2,bench_steady_start_ns,28420.8
+sru_eco2,cell_area_um2,21716.8
+sru_eco2,core_area_um2,56016.1
+sru_eco2,core_aspect_ratio,1.60462
+sru_eco2,die_area_um2,57072
+sru_eco2,excepted_endpoints,140
+sru_eco2,exceptions,9
+sru_eco2,hold_slack_ns,0.004893
+sru_eco2,max_delays_ns,0.714
+sru_eco2,period_ns,0.714
+sru_eco2,power_mw,210.33
+sru_eco2,setup_slack_ns,0.003899
+sru_eco2,synth_cells,100746
+sru_eco2,timed_endpoints,139260
+sru_eco2,wire_length_um,1.05347e+06

@@ -369,7 +369,8 @@ def draw_block(args, die, cells, labels, macros, pins, marked=()):
     for index in marked:
         cell = cells[index]
         x, y = cell["x"] + cell["w"] / 2, cell["y"] + cell["h"] / 2
-        half_width, half_height = max(cell["w"] / 2, pixel), max(cell["h"] / 2, pixel / 2)
+        least = args.mark_pixels * pixel / 2
+        half_width, half_height = max(cell["w"] / 2, pixel, least), max(cell["h"] / 2, pixel / 2, least)
         picture.box(layer_marked_cells, x - half_width, y - half_height, x + half_width, y + half_height)
 
     picture.box(layer_frame, *die)
@@ -418,7 +419,7 @@ def draw_block(args, die, cells, labels, macros, pins, marked=()):
             picture.box(shade_layers[len(UNITS), level], x1 + level * step, y1, x1 + (level + 1) * step, y2)
         picture.box(layer_frame, x1, y1, x2, y2)
     if marked:
-        entries.append((f"{' '.join(args.mark)} ({len(marked)})",
+        entries.append((f"{args.mark_label or ' '.join(args.mark)} ({len(marked)})",
                         lambda x1, y1, x2, y2: picture.box(layer_marked_cells, x1, y1, x2, y2)))
     entries.append(("cell density, low to high", density_swatch))
     legend_top = die[1] - 26 * pixel
@@ -557,6 +558,8 @@ def main():
     parser.add_argument("--highlight", nargs="*", default=[], help="instance name patterns to mark")
     parser.add_argument("--mark", nargs="*", default=[],
                         help="instance name patterns drawn over the whole block")
+    parser.add_argument("--mark-pixels", type=float, default=0.0, help="least size of a marked cell in pixels")
+    parser.add_argument("--mark-label", help="legend text of the marked cells")
     parser.add_argument("--trace", help="net whose fan-out cone is marked")
     parser.add_argument("--trace-depth", type=int, default=20, help="stages of the cone at most")
     args = parser.parse_args()
