@@ -75,7 +75,7 @@ ECO2_SPARES_BAD   = $(ECO2_CHECKS)/spares_$(notdir $(ECO2_SPARES_FROM))
 ECO2_LAYER_MAP   := $(BUILD)/platform/asap7_7m.lyp
 ECO2_KEPT_LAYERS := well fin Gate Dummy GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT SRAMVT SRAMDRC \
                     P_SUB BOUNDARY V4 M5 V5 M6 V6 M7
-ECO2_LEF_BASE    ?= $(HANDOFF)/$(TOP).lef
+ECO2_LEF_BASE    ?= $(ECO2)/lef/2.0/$(TOP).lef
 ECO2_RESET_FROM  ?= $(COMPACT_FINAL)
 ECO2_UNRESET     ?= u_csr.run
 
@@ -113,7 +113,7 @@ eco2-xor-fails: $(PLATFORM)
 
 # An added comment passes the abstract comparison and is listed, and a pin
 # moved by one track fails it.
-eco2-lef-fails:
+eco2-lef-fails: eco2-lef
 	mkdir -p $(ECO2_CHECKS)/lef
 	python3 tests/cases/lef_compare/make_lef.py $(ECO2_LEF_BASE) $(ECO2_CHECKS)/lef/note.lef \
 	  --note "written again from the same database"
