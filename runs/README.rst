@@ -98,6 +98,14 @@ record with the cfg_clk reset sweep, in 1,119 s (18.7 minutes). The same target,
 The chain from synthesis through the ECO stage and the equivalence proof is
 now the longest part.
 
+For release 2.1, CI also runs the twice-patched unit benches, the sign-off
+command's lock, design and bench checks on ``signoff/sru_eco2.toml``, the
+twice-patched bench on 2.0's source and the bad cases of the spare check with
+a list of uses and of the GDS XOR with held layers. The ECO stage itself runs
+in ``make signoff`` alone, because it needs 2.0's routed database. On a clean
+clone of commit 810ec03 with an empty build folder and an empty home folder
+``.ci/run`` passed in 1,062 s (17.7 minutes).
+
 The test target of release 1.1 ran on a clean clone of commit bbeb79d with an
 empty build folder and an empty home folder (``.ci/run``) and passed in 1,678 s
 (28.0 minutes). Besides 1.0's flow and checks it runs the patched unit benches
