@@ -31,7 +31,7 @@ test: model-test unit bench bench-random place check check-fails early eco check
 # the metal-only change on 2.0, with releases 1.0, 1.1 and 2.0 rebuilt on the
 # way. SIGNOFF_ARGS can add --record or --release.
 signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
-         eco2-check-final eco2-spares-fails eco2-lef-fails
+         eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails
 	signoff run signoff/sru_eco2.toml $(SIGNOFF_ARGS)
 
 model-test:
