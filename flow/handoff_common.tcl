@@ -68,5 +68,8 @@ proc write_constraint_gaps {path} {
   with_output_to_variable text {
     check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -generated_clocks
   }
-  write_lines $path [split [string trim $text] \n]
+  # Messages that the timer's first update prints, such as the estimator's
+  # note on closed layers, land in the same text and are no gaps
+  set gaps [lsearch -all -inline -not -regexp [split [string trim $text] \n] {^\[(INFO|WARNING) }]
+  write_lines $path $gaps
 }
