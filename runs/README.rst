@@ -44,6 +44,7 @@ compact, record run        sign-off     +3.6      0.0       +5.0    --          
 release_2_0                sign-off     +3.6      0.0       +5.0    --          0      21,717
 eco2                       ECO 2.1      +5.2      0.0       +3.1    2           0      21,717
 eco2, record run           sign-off     +3.9      0.0       +4.9    --          0      21,717
+release_2_1                sign-off     +3.9      0.0       +4.9    --          0      21,717
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -66,6 +67,9 @@ The rows of run eco2 are release 2.1, CTRL.PLAIN in spare cells on 2.0's
 routed database: the ECO stage's own extraction, whose overflow is that of the
 global route of the changed nets among the held wires, and the whole sign-off
 run of ``signoff/sru_eco2.toml``.
+
+Run release_2_1 is the release run of release 2.1 on a clean clone of
+370baf5, the record run's layout rebuilt byte for byte.
 
 Run release_2_0 is the release run of release 2.0 on a clean clone of
 e146bf7, the record run's layout rebuilt byte for byte. The rows of run compact are release 2.0, the derivative on the 70% outline

@@ -323,8 +323,8 @@ GDS (2.1)                  84dc9fea3cefeeab...
 =========================  ================================================================
 
 The flow changes of this release add stages and targets and change no stage
-script of 1.0, 1.1 or 2.0. The release run on a clean checkout rebuilds all
-of them (run release_2_1).
+script of 1.0, 1.1 or 2.0. The release run on a clean checkout of 370baf5
+rebuilt all of them with these checksums (run release_2_1).
 
 10. Static IR drop of releases 1.1 and 2.0
 ------------------------------------------
