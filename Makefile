@@ -171,5 +171,8 @@ include flow/compact.mk
 # Release 2.1, CTRL.PLAIN as a metal-only change on 2.0's database
 include flow/eco2.mk
 
+# Release 2.2, the low-power base laid out anew on 2.0's outline
+include flow/lp.mk
+
 # Equivalence of the last netlist with the source, after the stages it reads
 include tools/equivalence.mk

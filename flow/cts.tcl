@@ -14,13 +14,29 @@ file mkdir $report_dir
 # -----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own that arrives well before
 # the registers, so their clock pins are taken off now and hung on the
-# register tree once it stands.
+# register tree once it stands. Where a macro's clock comes from a clock gate
+# of its own, the gate's clock pin is taken off instead, and the gate serves
+# as the macro's buffer.
+proc memory_gate {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "GCLK"} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend memory_clocks $pin [$pin getNet]
-  $pin disconnect
+  set gate [memory_gate $pin]
+  set taken [expr {$gate eq "" ? $pin : [$gate findITerm CLK]}]
+  lappend memory_clocks $pin $gate [$taken getNet]
+  $taken disconnect
 }
 
 # -----------------------------------------------------------------------------
@@ -80,7 +96,7 @@ if {![llength $leaves]} {
 set hung [open $report_dir/memory_clocks.rpt w]
 puts $hung [format "%-62s %-28s %10s" memory "leaf beside" distance_um]
 set index 0
-foreach {pin old} $memory_clocks {
+foreach {pin gate old} $memory_clocks {
   lassign [$pin getAvgXY] found px py
   set nearest 1e12
   foreach leaf $leaves {
@@ -92,14 +108,20 @@ foreach {pin old} $memory_clocks {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$index]
-  set net [odb::dbNet_create $block memory_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $px $py
-  $buffer setPlacementStatus PLACED
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $px $py
+    $gate setPlacementStatus PLACED
+  } else {
+    set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$index]
+    set net [odb::dbNet_create $block memory_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+  }
   puts $hung [format "%-62s %-28s %10.1f" [[$pin getInst] getName] [$best getName] [dbu $nearest]]
   incr index
 }
@@ -213,6 +235,14 @@ read_constraints_after_tree
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+if {[info exists chains_by_leaf] && $chains_by_leaf} {
+  source flow/stitch.tcl
+  order_chains_by_leaf $report_dir/chains.rpt
+}
+
+# -----------------------------------------------------------------------------
 # Setup repair
 # -----------------------------------------------------------------------------
 repair_design
@@ -228,6 +258,36 @@ add_shift_mode
 set_mode shift
 repair_design
 set_mode func
+
+# -----------------------------------------------------------------------------
+# Write data at the line buffers
+# -----------------------------------------------------------------------------
+# Every line-buffer memory shares one write-data bus, whose bits run the length
+# of the spine. A buffer at each memory's pin keeps the hold buffers that the
+# memories' 50 ps hold needs on short nets beside the pins. Placed at the root
+# instead, one hold buffer drove six memories across the spine and broke the
+# slew limit.
+if {[info exists write_data_macros]} {
+  set inserted 0
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_memory] || ![string match $write_data_macros [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {![string match */wd_in* [get_full_name $pin]]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list [get_full_name $pin]] \
+        -buffer_cell $write_data_cell -buffer_name write_data_buffer -net_name write_data \
+        -location [list [dbu $x] [dbu $y]]
+      incr inserted
+    }
+  }
+  if {!$inserted} {
+    error "cts: no write-data pin matches $write_data_macros"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: $inserted write-data buffers at the line-buffer memories"
+}
 
 # -----------------------------------------------------------------------------
 # Hold repair
@@ -246,3 +306,39 @@ foreach scene {func_slow func_fast} {
   report_clock_skew    -scene $scene > $report_dir/skew_$scene.rpt
 }
 report_stage $report_dir
+
+# Memory clock arrival against the registers' mean, for each gate and macro
+proc pin_named {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */$name [get_full_name $pin]]} { return $pin }
+  }
+  error "cts: [get_full_name $cell] has no pin $name"
+}
+
+set memory_pins {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_memory]} continue
+  set macro_pin [pin_named $cell clk]
+  set driver [get_pins -of_objects [get_nets -of_objects $macro_pin] -filter "direction == output"]
+  set gate [get_cells -of_objects $driver]
+  if {![get_property $gate is_clock_gate]} continue
+  lappend memory_pins [get_full_name $cell] $macro_pin [pin_named $gate CLK]
+}
+if {[llength $memory_pins]} {
+  set arrival_report [open $report_dir/memory_arrivals.rpt w]
+  foreach scene {func_slow func_fast} {
+    set core_mean [mean_of [dict values [clock_arrivals core_clk [register_clock_pins core_clk] $scene]]]
+    puts $arrival_report "Scene $scene, clock arrival against the register mean of [format %.1f $core_mean] ps"
+    puts $arrival_report [format "  %-62s %10s %10s" memory "gate (ps)" "macro (ps)"]
+    foreach {name macro_pin gate_pin} $memory_pins {
+      set at_macro [dict values [clock_arrivals core_clk [list $macro_pin] $scene]]
+      set at_gate  [dict values [clock_arrivals core_clk [list $gate_pin] $scene]]
+      if {![llength $at_macro] || ![llength $at_gate]} {
+        error "cts: no clock arrival at $name or its gate"
+      }
+      puts $arrival_report [format "  %-62s %+10.1f %+10.1f" $name \
+        [expr {$at_gate - $core_mean}] [expr {$at_macro - $core_mean}]]
+    }
+  }
+  close $arrival_report
+}

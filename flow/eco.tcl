@@ -87,17 +87,25 @@ puts $changes [format "%-6s %14s %14s %12s %12s" round cells_changed nets_rerout
 close $changes
 
 # The first round repairs setup in functional mode alone, then hold in both
-# modes. Later rounds mend hold where the new wires took it below zero.
+# modes. Later rounds mend hold where the new wires took it below zero. Where
+# the settings ask for it, the first round repairs slew again behind its hold
+# buffers, and later rounds repair only the endpoints below their own margin.
+if {![info exists repair_design_after_hold]} { set repair_design_after_hold 0 }
+if {![info exists late_hold_margin]} { set late_hold_margin $hold_margin }
+
 eco_round 1 {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   limit_slvt_share $slvt_share_max
   add_shift_mode
   repair_timing -hold -hold_margin $hold_margin
+  if {$repair_design_after_hold} {
+    repair_design
+  }
 }
 for {set round 2} {$round <= 3 && [worst_hold] < 0} {incr round} {
   eco_round $round {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $late_hold_margin
   }
 }
 
@@ -109,7 +117,7 @@ proc electrical_violations {} {
 for {set fix 0} {$fix < 2 && [electrical_violations] > 0} {incr fix} {
   eco_round $round {
     repair_design
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $late_hold_margin
   }
   incr round
 }

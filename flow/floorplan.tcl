@@ -153,6 +153,9 @@ puts $report [format "%-60s %-5s %8s %8s" macro orient x y]
 set spine [concat $luma $chroma $strips]
 set spine_height [expr {2 * $small_height + $stack_gap}]
 set spine_y0 [expr {$core_y0 + ($core_height - $spine_height) / 2}]
+if {[info exists spine_shift]} {
+  set spine_y0 [expr {$spine_y0 + $spine_shift}]
+}
 set spine_y1 [expr {$spine_y0 + $spine_height}]
 set x [expr {$core_x0 + $pin_channel}]
 set channels {}

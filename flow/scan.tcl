@@ -55,10 +55,24 @@ puts "scan: $swapped registers swapped for scan flip-flops"
 # Clock gates open in shift
 # -----------------------------------------------------------------------------
 # Synthesis ties the test enable of the gates that it infers low. Every gate's
-# SE goes to scan_en, so that registers behind a closed gate still shift.
+# SE goes to scan_en, so that registers behind a closed gate still shift. A
+# gate in front of a memory's clock keeps its test enable low, so that shifted
+# data in the memory's request registers never clocks or writes the memory.
+proc clocks_memory {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 set opened 0
+set memory_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clocks_memory $inst]} {
+    incr memory_gates
     continue
   }
   set test_enable [$inst findITerm SE]
@@ -69,6 +83,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $opened clock gates given scan_en as test enable"
+puts "scan: $memory_gates memory clock gates keep their test enable low"
 
 global_connect
 save_stage scan

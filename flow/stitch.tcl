@@ -159,3 +159,122 @@ proc stitch_scan_chains {report_file} {
   }
   close $report
 }
+
+# -----------------------------------------------------------------------------
+# Chains ordered again by clock leaf
+# -----------------------------------------------------------------------------
+# Once the tree stands, each chain keeps its registers and its last register
+# but runs through them leaf by leaf, so that most shift paths launch and
+# capture on the same leaf net and need no hold buffer for the skew between
+# leaves. Leaves follow one another in serpentine order of their centres.
+# Scan input that a net reaches, through the buffers and inverter pairs that
+# repair put on the chain, and those cells
+proc next_scan_input {net} {
+  set found ""
+  set cells {}
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {$inverted} continue
+        if {$found ne ""} { error "stitch: [$net getName] reaches two scan inputs" }
+        set found $iterm
+      } elseif {[regexp {^(BUF|INV)} $master -> kind]} {
+        lappend cells $inst
+        lappend queue [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      }
+    }
+  }
+  return [list $found $cells]
+}
+
+proc chain_members {chain} {
+  set block [ord::get_db_block]
+  set net [$block findNet scan_in_${chain}_chain]
+  if {$net eq "NULL"} {
+    error "stitch: chain $chain has no scan input net"
+  }
+  set members {}
+  set buffers {}
+  while {1} {
+    lassign [next_scan_input $net] found passed
+    lappend buffers {*}$passed
+    if {$found eq ""} break
+    lappend members [$found getInst]
+    set net [[[$found getInst] findITerm QN] getNet]
+    if {[llength $members] > 100000} { error "stitch: chain $chain does not end" }
+  }
+  if {![llength $members]} {
+    error "stitch: chain $chain is empty"
+  }
+  return [list $members $buffers]
+}
+
+# Buffers and inverters that drive nothing once the chain is joined anew
+proc remove_idle_buffers {buffers} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend kept $inst
+        continue
+      }
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+    set buffers $kept
+  }
+  return $removed
+}
+
+proc order_chains_by_leaf {report_file} {
+  global scan_chain_clocks
+  set report [open $report_file w]
+  puts $report [format "%-6s %-10s %8s %8s %8s   %s" chain clock length leaves removed "first / last"]
+  for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    lassign [chain_members $chain] members buffers
+    set tail [lindex $members end]
+
+    set leaves [dict create]
+    foreach inst [lrange $members 0 end-1] {
+      lassign [$inst getLocation] x y
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list [dbu $x] [dbu $y] $inst]
+    }
+    set centres {}
+    dict for {leaf entries} $leaves {
+      set x [mean_of [lmap entry $entries { lindex $entry 0 }]]
+      set y [mean_of [lmap entry $entries { lindex $entry 1 }]]
+      lappend centres [list $x $y $leaf]
+    }
+    set order {}
+    foreach centre [serpentine $centres 10.0] {
+      foreach entry [serpentine [dict get $leaves [lindex $centre 2]] 2.0] {
+        lappend order [lindex $entry 2]
+      }
+    }
+    lappend order $tail
+
+    foreach inst $order {
+      [$inst findITerm SI] disconnect
+    }
+    set net [[ord::get_db_block] findNet scan_in_${chain}_chain]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    set removed [remove_idle_buffers $buffers]
+    puts $report [format "%-6d %-10s %8d %8d %8d   %s / %s" $chain [lindex $scan_chain_clocks $chain] \
+      [llength $order] [dict size $leaves] $removed [[lindex $order 0] getName] [[lindex $order end] getName]]
+  }
+  close $report
+}
