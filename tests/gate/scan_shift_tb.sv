@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   `include "sru_ports.svh"
   `include "scan_chains.svh"
+  `include "memory_clocks.svh"
 
   localparam int PERIOD = 10000;
   localparam int EXTRA  = 64;
@@ -23,6 +24,22 @@ module scan_shift_tb;
 
   int errors [CHAINS];
   int early  [CHAINS];
+
+`ifdef MEMORY_CLOCKS
+  // Memory clock edges in shift. A clock that turns unknown counts as well,
+  // because the bench then cannot show that the memory stays still.
+  int memory_edges   [MEMORIES] = '{default: 0};
+  int memory_unknown [MEMORIES] = '{default: 0};
+
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
+    always @(posedge memory_clock[m]) begin
+      if (scan_en === 1'b1) begin
+        if (memory_clock[m] === 1'b1) memory_edges[m]++;
+        else memory_unknown[m]++;
+      end
+    end
+  end
+`endif
 
   initial begin
     core_clk   = 0;
@@ -57,16 +74,32 @@ module scan_shift_tb;
     begin
       int passed;
       int failed;
-      passed = 0;
-      failed = 0;
+      int clocked;
+      passed  = 0;
+      failed  = 0;
+      clocked = 0;
       for (int k = 0; k < CHAINS; k++) begin
         $display("chain %0d length %0d: %0d wrong bits, %0d known before the chain length",
                  k, LENGTH[k], errors[k], early[k]);
         if (errors[k] || early[k]) failed++;
         else passed++;
       end
-      $display("%0d passed, %0d failed", passed, failed);
+`ifdef MEMORY_CLOCKS
+      for (int m = 0; m < MEMORIES; m++) begin
+        if (memory_edges[m] || memory_unknown[m]) begin
+          $display("memory %s: %0d clock edges, %0d unknown, with scan_en at 1",
+                   MEMORY[m], memory_edges[m], memory_unknown[m]);
+          clocked++;
+        end
+      end
+      $display("memory clocks: %0d macros, %0d clocked in shift", MEMORIES, clocked);
+      passed += MEMORIES - clocked;
+`else
+      $display("memory clocks: not checked");
+`endif
+      $display("%0d passed, %0d failed", passed, failed + clocked);
       if (failed) $error("scan shift: %0d chains do not shift", failed);
+      if (clocked) $error("scan shift: %0d memories clocked while scan_en is 1", clocked);
     end
     $finish;
   end

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# make_netlist.py : netlist with a reset left open
+# make_netlist.py : netlist with a reset left open or crossed
 # =============================================================================
 import argparse
 import re
@@ -15,6 +15,10 @@ import sys
 # buffers and inverters, is left open. A register whose reset acts through
 # both its load and its hold term then holds X after every reset as well, and
 # a read of it must fail the check.
+#
+# With --crossed, the cfg domain's synchronizer takes core_rst_n in place of
+# cfg_rst_n. All three resets together still clear every register, so only
+# the resets applied alone can find it.
 OUTPUTS = {"QN", "Q", "Y", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 REPEATERS = ("BUF", "HB", "INV")
 SYNCHRONIZER = re.compile(r"_rst\.u_sync\.stage\d")
@@ -25,6 +29,7 @@ parser.add_argument("netlist")
 parser.add_argument("out")
 parser.add_argument("--unreset", metavar="INSTANCE",
                     help="register to cut from its reset, such as u_csr.run or a spare flip-flop")
+parser.add_argument("--crossed", action="store_true", help="cfg domain reset from core_rst_n")
 args = parser.parse_args()
 
 with open(args.netlist) as stream:
@@ -59,10 +64,26 @@ def open_pins(statement, pins):
 # -----------------------------------------------------------------------------
 # The cfg reset synchronizer's first stage
 # -----------------------------------------------------------------------------
-if not args.unreset:
-    stage = re.search(r"^\s*(\w+)\s+(\\u_cfg_rst\.u_sync\.stage1\S*)\s*\(.*?\);", text, re.M | re.S)
+def first_stage(domain):
+    stage = re.search(rf"^\s*(\w+)\s+(\\u_{domain}_rst\.u_sync\.stage1\S*)\s*\(.*?\);", text, re.M | re.S)
     if stage is None:
-        sys.exit("make_netlist: no first stage of the cfg reset synchronizer")
+        sys.exit(f"make_netlist: no first stage of the {domain} reset synchronizer")
+    return stage
+
+
+if args.crossed:
+    stage = first_stage("cfg")
+    source = re.search(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", first_stage("core").group(0))
+    if source is None:
+        sys.exit("make_netlist: the core reset synchronizer has no D connection")
+    crossed = re.sub(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda found: f".D({source.group(1)})",
+                     stage.group(0), count=1)
+    write([(stage, crossed)])
+    print(f"make_netlist: u_cfg_rst first stage takes {source.group(1).strip()}, core_rst_n's input")
+    sys.exit(0)
+
+if not args.unreset:
+    stage = first_stage("cfg")
     write([(stage, open_pins(stage, ["D"]))])
     print("make_netlist: u_cfg_rst first stage input left open")
     sys.exit(0)
