@@ -148,3 +148,49 @@ equiv-compact: $(ECO1_EQUIV_DIR)/reference.v $(COMPACT_EQUIV_DIR)/netlist.v $(EC
 	cd "$$(realpath $(COMPACT_EQUIV_DIR)/proof)" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
 	  || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
 	grep -o "Verdict: EQUIVALENT (exit 0)" $(COMPACT_EQUIV_DIR)/proof/out/eqcheck.txt
+
+# -----------------------------------------------------------------------------
+# Release 2.2: the low-power base's netlist against the thrice-patched source
+# -----------------------------------------------------------------------------
+LP_EQUIV_DIR := $(BUILD)/lp/equiv
+
+.PHONY: equiv-lp equiv-lp-fails
+
+$(LP_EQUIV_DIR)/reference.v: $(LP_SRC)/applied
+	mkdir -p $(@D)
+	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out --findings $(LP_EQUIV_DIR)/reference.findings -o $@ $(LP_RTL) \
+	  > $(LP_EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(LP_EQUIV_DIR)/reference.log; exit 1; }
+
+$(LP_EQUIV_DIR)/netlist.v: $(LP_FINAL)/$(TOP).odb tools/equiv_netlist.py
+	mkdir -p $(@D)
+	printf 'write_verilog %s\n' $(LP_EQUIV_DIR)/layout.v | $(LAYOUT) -db $< /dev/stdin \
+	  > $(LP_EQUIV_DIR)/layout.log 2>&1 || { tail -5 $(LP_EQUIV_DIR)/layout.log; exit 1; }
+	python3 tools/equiv_netlist.py $(LP_EQUIV_DIR)/layout.v $@ --remove-port scan_out
+
+# $(call equiv_lp_job,FOLDER,NETLIST)
+define equiv_lp_job
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/out
+	cp $(LP_EQUIV_DIR)/reference.v $(LP_EQUIV_DIR)/reference.v.boxes $(1)/in/
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(LP)/synth/hints $(1)/in/hints
+	sed -e 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(1)/job.yaml
+endef
+
+LP_EQUIV_INPUTS := $(LP_EQUIV_DIR)/reference.v $(LP_EQUIV_DIR)/netlist.v $(LP)/synth/$(TOP).v tools/equiv.yaml
+
+equiv-lp: $(LP_EQUIV_INPUTS)
+	$(call equiv_lp_job,$(LP_EQUIV_DIR)/proof,$(LP_EQUIV_DIR)/netlist.v)
+	cd "$$(realpath $(LP_EQUIV_DIR)/proof)" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
+	  || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: EQUIVALENT (exit 0)" $(LP_EQUIV_DIR)/proof/out/eqcheck.txt
+
+# The final netlist with one gate changed must be rejected.
+equiv-lp-fails: $(LP_EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
+	python3 tests/cases/equivalence/make_netlist.py $(LP_EQUIV_DIR)/netlist.v $(LP_EQUIV_DIR)/mutant.v
+	$(call equiv_lp_job,$(LP_EQUIV_DIR)/mutant,$(LP_EQUIV_DIR)/mutant.v)
+	cd "$$(realpath $(LP_EQUIV_DIR)/mutant)" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
+	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(LP_EQUIV_DIR)/mutant/out/eqcheck.txt
