@@ -19,3 +19,14 @@ set cts_options {-max_skew 25}
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Setup repair on global routes sizes every cell for slack and area unless
+# -few_cells limits it to a few cells at a time on failing paths. Where the
+# settings ask for it (few_cell_setup_repair), the limit keeps the repair from
+# speeding up short paths that then need hold buffers.
+proc setup_repair_options {} {
+  if {[info exists ::few_cell_setup_repair] && $::few_cell_setup_repair} {
+    return {-few_cells}
+  }
+  return {}
+}
