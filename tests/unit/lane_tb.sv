@@ -280,6 +280,19 @@ module lane_tb;
     rec_ready <= ($urandom % 100) < ready_percent;
   end
 
+  // A record on offer stays, unchanged, until it is taken
+  logic         offer_held = 1'b0;
+  logic [275:0] offer;
+
+  always @(posedge clk) begin
+    if (!rst && offer_held && (!rec_valid || {rec_data, rec_plane, rec_y, rec_band, rec_col, rec_last} !== offer)) begin
+      $error("record on offer changed before it was taken at cycle %0d", cycle);
+      errors <= errors + 1;
+    end
+    offer_held <= !rst && rec_valid && !rec_ready;
+    offer      <= {rec_data, rec_plane, rec_y, rec_band, rec_col, rec_last};
+  end
+
   always @(posedge clk) begin
     if (!rst && rec_valid && rec_ready) begin
       int t;
@@ -524,8 +537,11 @@ module lane_tb;
       @(negedge clk);
       coef_read = 1'b0;
       coef_addr = 8'($urandom);
-      while (!coef_rvalid) @(negedge clk);
-      if (coef_rdata !== coef_words[a]) begin
+      for (int wait_cycles = 0; wait_cycles < 8 && !coef_rvalid; wait_cycles++) @(negedge clk);
+      if (!coef_rvalid) begin
+        $error("coefficient read of %0d: no coef_rvalid within 8 cycles", a);
+        errors = errors + 1;
+      end else if (coef_rdata !== coef_words[a]) begin
         $error("coefficient read of %0d: got %h", a, coef_rdata);
         errors = errors + 1;
       end
