@@ -25,14 +25,15 @@ all: place check
 # -----------------------------------------------------------------------------
 test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
       equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early \
-      eco2-unit eco2-bench-check eco2-bench-old eco2-spares-fails-placed eco2-xor-fails
+      eco2-unit eco2-bench-check eco2-bench-old eco2-spares-fails-placed eco2-xor-fails \
+      lp-unit lp-bench-check lp-check lp-spares lp-early lp-memory-clocks-placed lp-memory-clocks-fails-placed
 
-# Everything from a clean checkout to the whole sign-off run of release 2.1,
-# the metal-only change on 2.0, with releases 1.0, 1.1 and 2.0 rebuilt on the
-# way. SIGNOFF_ARGS can add --record or --release.
+# Everything from a clean checkout to the whole sign-off run of release 2.2,
+# the low-power base, with releases 1.0, 1.1, 2.0 and 2.1 rebuilt on the way.
+# SIGNOFF_ARGS can add --record or --release.
 signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
-         eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails
-	signoff run signoff/sru_eco2.toml $(SIGNOFF_ARGS)
+         eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails lp-check-final equiv-lp equiv-lp-fails
+	signoff run signoff/sru_lp.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -93,6 +93,17 @@ if {![llength $leaves]} {
   error "cts: core_clk has no register leaf"
 }
 
+# Tree buffer that drives a clock net, if any
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+if {![info exists memory_gate_levels]} { set memory_gate_levels 0 }
+
 set hung [open $report_dir/memory_clocks.rpt w]
 puts $hung [format "%-62s %-28s %10s" memory "leaf beside" distance_um]
 set index 0
@@ -109,6 +120,13 @@ foreach {pin gate old} $memory_clocks {
   }
   set feed [[$best findITerm A] getNet]
   if {$gate ne ""} {
+    # A gate is slower than a tree buffer, so it taps the tree the set number
+    # of buffers above the leaf, and its macro is clocked near the registers.
+    for {set level 0} {$level < $memory_gate_levels} {incr level} {
+      set above [tree_driver $feed]
+      if {$above eq ""} break
+      set feed [[$above findITerm A] getNet]
+    }
     [$gate findITerm CLK] connect $feed
     $gate setLocation $px $py
     $gate setPlacementStatus PLACED

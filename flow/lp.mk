@@ -48,6 +48,12 @@ lp-unit: $(LP_SRC)/applied $(UNIT)/seam/vectors $(UNIT)/lane/vectors
 	$(call unit_sim,lane_tb,$(addprefix $(LP_SRC)/,rtl/sru_pkg.sv $(patsubst $(LP_SRC)/%,%,$(wildcard \
 	  $(LP_SRC)/rtl/lane*.sv)) rtl/coef_store.sv rtl/clock_gate.sv rtl/sram_256x128.sv tb/models/fakeram_256x128.sv \
 	  tb/models/icg_cell.sv tests/unit/lane_tb.sv),$(LP_UNIT)/lane/lane.log,+vectors=$(UNIT)/lane/vectors +slots=2)
+	$(call unit_sim,lane_tb,$(addprefix $(LP_SRC)/,rtl/sru_pkg.sv $(patsubst $(LP_SRC)/%,%,$(wildcard \
+	  $(LP_SRC)/rtl/lane*.sv)) rtl/coef_store.sv rtl/clock_gate.sv rtl/sram_256x128.sv tb/models/fakeram_256x128.sv \
+	  tb/models/icg_cell.sv tests/unit/lane_tb.sv),$(LP_UNIT)/lane_ready/lane.log, \
+	  +vectors=$(UNIT)/lane/vectors +slots=2 +ready=20 +seed=2)
+	$(call unit_sim,sram_tb,$(addprefix $(LP_SRC)/,rtl/sram_256x64.sv rtl/sram_256x128.sv tb/models/fakeram_256x64.sv \
+	  tb/models/fakeram_256x128.sv $(LP_GATE_FILES) tests/unit/sram_tb.sv),$(LP_UNIT)/sram/sram.log,+seed=1)
 
 # Top-level bench, coverage and mutants on the thrice-patched copy
 lp-bench: $(LP_SRC)/applied
@@ -194,3 +200,50 @@ lp-reset-fails: $(GATE_CELLS) $(LP_FINAL)/$(TOP).odb tests/gate/reset_x_tb.sv
 	python3 tests/cases/reset_x/make_netlist.py $(LP_FINAL)/$(TOP).v $(LP_CHECKS)/reset/crossed.v --crossed
 	$(call gate_sim_rejects,reset_x_tb,$(LP_CHECKS)/reset/crossed.v,$(LP_CHECKS)/reset/crossed.log,tests/gate)
 	grep "expected (c[a-z]*_rst_n alone)" $(LP_CHECKS)/reset/crossed.log
+
+# -----------------------------------------------------------------------------
+# Memory clock checks of the placed layout, run in CI
+# -----------------------------------------------------------------------------
+.PHONY: lp-memory-clocks-placed lp-memory-clocks-fails-placed
+
+# The clock-tree stage moves each gate beside its macro's clock pin, so the
+# placed layout is held to the other rules alone.
+lp-memory-clocks-placed: $(LP)/place/$(TOP).odb scripts/check_memory_clocks.py
+	python3 scripts/check_memory_clocks.py --def $(LP)/place/$(TOP).def --lefs $(CELL_LEFS) --distance 400
+
+lp-memory-clocks-fails-placed: $(LP)/place/$(TOP).odb
+	$(MAKE) lp-memory-clocks-fails LP_CLOCKS_FROM=$(LP)/place
+
+# -----------------------------------------------------------------------------
+# Checks of the final layout, run by make signoff
+# -----------------------------------------------------------------------------
+.PHONY: lp-check-final lp-check-flow lp-spares-final lp-lef signoff-2.1
+
+lp-check-final: lp-check-flow lp-spares-final lp-memory-clocks lp-memory-clocks-fails lp-gate-scan lp-gate-scan-fails \
+                lp-gate-reset lp-reset-fails lp-lef $(LP)/gds/$(TOP).gds
+	python3 scripts/check_layers.py $(LP)/gds/$(TOP).gds
+	python3 scripts/check_straps.py --def $(LP_FINAL)/$(TOP).def --tech-lef $(PLATFORM)
+	python3 scripts/check_final.py --def $(LP_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	  --lefs $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --settings $(LP_SETTINGS) \
+	  --chains constraints/scan_chains.tcl --platform $(BUILD)/platform \
+	  --floorplan $(LP)/scan/$(TOP).def --placed $(LP_FINAL)/$(TOP).def
+
+lp-check-flow: $(LP_FINAL)/$(TOP).odb
+	python3 scripts/check_flow.py --stage $(LP_FINAL)
+
+lp-spares-final: $(LP_FINAL)/$(TOP).odb
+	python3 scripts/check_spares.py --def $(LP_FINAL)/$(TOP).def --settings $(LP_SETTINGS)
+
+# 2.2's abstract against 2.1's, each written by the hand-off's own session:
+# the outline and the pins must be the same line by line.
+lp-lef: $(LP_FINAL)/$(TOP).odb eco2-lef
+	mkdir -p $(LP)/lef/2.2/work
+	HANDOFF_DIR=$(LP)/lef/2.2 HANDOFF_STAGE=$(LP_FINAL:$(BUILD)/%=%) SIGNOFF_RUN=none $(LAYOUT) flow/handoff_layout.tcl \
+	  > $(LP)/lef/2.2/layout.log 2>&1 || { tail -5 $(LP)/lef/2.2/layout.log; exit 1; }
+	python3 scripts/compare_lef.py $(ECO2)/lef/2.1/$(TOP).lef $(LP)/lef/2.2/$(TOP).lef | tee $(LP)/lef/compare.log
+
+# 2.1's whole sign-off run on its own database
+signoff-2.1: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
+             eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails
+	signoff run signoff/sru_eco2.toml $(SIGNOFF_ARGS)

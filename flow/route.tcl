@@ -27,10 +27,10 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
 limit_slvt_share $slvt_share_max
 add_shift_mode
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
 estimate_parasitics -global_routing

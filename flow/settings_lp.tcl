@@ -23,3 +23,12 @@ set write_data_macros        {u_line_buffer.g_*.u_ram.u_macro}
 set write_data_cell          BUFx2_ASAP7_75t_L
 set repair_design_after_hold 1
 set late_hold_margin         0
+
+# A memory's gate taps the tree three buffers above its leaf, and setup repair
+# on global routes changes a few cells at a time on failing paths.
+set memory_gate_levels       3
+set few_cell_setup_repair    1
+
+# Hold on global routes is repaired to half the margin, since the repair stage
+# repairs it to the whole margin again on the routed wires.
+set route_hold_margin        5
