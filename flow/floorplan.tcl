@@ -282,31 +282,72 @@ proc edge_point {side share} {
   }
 }
 
-set region_side {north top south bottom west left east right}
-set single_ports {}
-foreach {pattern side start end} $pin_sides {
-  set ports {}
-  foreach port [get_ports $pattern] {
-    if {[get_name $port] ni $single_ports} { lappend ports [get_name $port] }
+# Pins taken from another layout's DEF, where the settings name one, so that
+# a new layout keeps that layout's pin places and order exactly
+proc pins_from_def {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "floorplan: no units in $path"
   }
-  if {![llength $ports]} {
-    error "floorplan: no port matches $pattern"
+  set start [string first "\nPINS " $text]
+  set end   [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "floorplan: no PINS section in $path"
   }
-  set layer [expr {$side in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
-  if {$start == $end} {
-    # The same shape as the pins that the pin placer spreads, long across the edge
-    set pin_size [expr {$side in {north south} ? {0.024 0.084} : {0.084 0.024}}]
-    place_pin -pin_name [lindex $ports 0] -layer $layer -location [edge_point $side $start] \
-      -pin_size $pin_size -force_to_die_boundary
-    lappend single_ports [lindex $ports 0]
-    continue
+  set placed 0
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+            $entry -> layer x0 y0 x1 y1 x y]} {
+      error "floorplan: pin $name in $path is not a placed or fixed rectangle facing north"
+    }
+    set name [string map {\\ {}} $name]
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "floorplan: $path has pin $name, which the design lacks"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+      -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+    incr placed
   }
-  set length [expr {$side in {north south} ? $die_width : $die_height}]
-  set span [format "%.2f-%.2f" [expr {$start * $length}] [expr {$end * $length}]]
-  set_io_pin_constraint -pin_names $ports -region [dict get $region_side $side]:$span
+  set ports [llength [[ord::get_db_block] getBTerms]]
+  if {$placed != $ports} {
+    error "floorplan: $path places $placed of the design's $ports ports"
+  }
+  puts $::report [format "%-24s %12d from %s" "pins" $placed $path]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
-  -min_distance_in_tracks
+
+if {[info exists pin_source]} {
+  pins_from_def $pin_source
+} else {
+  set region_side {north top south bottom west left east right}
+  set single_ports {}
+  foreach {pattern side start end} $pin_sides {
+    set ports {}
+    foreach port [get_ports $pattern] {
+      if {[get_name $port] ni $single_ports} { lappend ports [get_name $port] }
+    }
+    if {![llength $ports]} {
+      error "floorplan: no port matches $pattern"
+    }
+    set layer [expr {$side in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    if {$start == $end} {
+      # The same shape as the pins that the pin placer spreads, long across the edge
+      set pin_size [expr {$side in {north south} ? {0.024 0.084} : {0.084 0.024}}]
+      place_pin -pin_name [lindex $ports 0] -layer $layer -location [edge_point $side $start] \
+        -pin_size $pin_size -force_to_die_boundary
+      lappend single_ports [lindex $ports 0]
+      continue
+    }
+    set length [expr {$side in {north south} ? $die_width : $die_height}]
+    set span [format "%.2f-%.2f" [expr {$start * $length}] [expr {$end * $length}]]
+    set_io_pin_constraint -pin_names $ports -region [dict get $region_side $side]:$span
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
+    -min_distance_in_tracks
+}
 
 close $report
 save_stage floorplan

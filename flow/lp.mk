@@ -97,7 +97,7 @@ lp-place: $(LP)/place/$(TOP).odb
 lp:       $(LP_FINAL)/$(TOP).odb
 lp-gds:   $(LP)/gds/$(TOP).gds
 
-$(LP)/floorplan/$(TOP).odb: $(LP)/synth/$(TOP).v flow/floorplan.tcl $(LP_FLOW) $(SDC)
+$(LP)/floorplan/$(TOP).odb: $(LP)/synth/$(TOP).v $(COMPACT)/floorplan/$(TOP).odb flow/floorplan.tcl $(LP_FLOW) $(SDC)
 	$(call lp_stage,floorplan)
 
 $(LP)/grid/$(TOP).odb: $(LP)/floorplan/$(TOP).odb flow/grid.tcl $(LP_FLOW)
@@ -247,3 +247,15 @@ lp-lef: $(LP_FINAL)/$(TOP).odb eco2-lef
 signoff-2.1: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
              eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails
 	signoff run signoff/sru_eco2.toml $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Picture of the final layout with the memory clock gates
+# -----------------------------------------------------------------------------
+.PHONY: lp-picture
+
+lp-picture: $(PICTURES)/layout_lp.png
+
+$(PICTURES)/layout_lp.png: $(LP_FINAL)/$(TOP).odb scripts/layout_picture.py scripts/def_reader.py
+	mkdir -p $(@D)
+	python3 scripts/layout_picture.py --def $(LP_FINAL)/$(TOP).def --lefs $(CELL_LEFS) --mark '*u_ram.u_clock_gate.u_icg' \
+	  --mark-pixels 6 --mark-label "memory clock gates" --out $@

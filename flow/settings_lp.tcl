@@ -6,10 +6,13 @@ source flow/settings_compact.tcl
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 2.0's outline and pins. The spine moves north, so that the south strip,
+# 2.0's outline, and its pins taken from its floorplan, place for place. The
+# pin placer would spread the same groups over the same spans in another
+# order, since it follows the netlist. The spine moves north, so that the south strip,
 # where lane 1 meets the tile maps and global routing ran tightest, gets the
 # rows that the north strip left free.
 set spine_shift     5.4
+set pin_source      [file join [file dirname $build_dir] compact floorplan $design_top.def]
 
 # -----------------------------------------------------------------------------
 # Clock tree and hold repair
