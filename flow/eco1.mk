@@ -87,11 +87,13 @@ GDS_REFERENCE ?= f47c84b
 GDS_RELEASES   = 1.0:$(FINAL)/$(TOP).def:$(BUILD)/gds/$(TOP).gds \
                  1.1:$(ECO1_FINAL)/$(TOP).def:$(ECO1)/gds/$(TOP).gds
 GDS_REPEATED   = $(GDS_RELEASES) 2.0:$(BUILD)/compact/eco/$(TOP).def:$(BUILD)/compact/gds/$(TOP).gds \
-                 2.1:$(BUILD)/eco2/final/$(TOP).def:$(BUILD)/eco2/gds/$(TOP).gds
+                 2.1:$(BUILD)/eco2/final/$(TOP).def:$(BUILD)/eco2/gds/$(TOP).gds \
+                 2.2:$(BUILD)/lp/final/$(TOP).def:$(BUILD)/lp/gds/$(TOP).gds
 
 .PHONY: gds-repeat gds-xor
 
-gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(BUILD)/eco2/gds/$(TOP).gds
+gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(BUILD)/eco2/gds/$(TOP).gds \
+            $(BUILD)/lp/gds/$(TOP).gds
 	rm -rf $(GDS_REPEAT)
 	mkdir -p $(GDS_REPEAT)
 	for release in $(GDS_REPEATED); do \
@@ -101,6 +103,7 @@ gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/
 	    || echo "release $$1: FAIL" ) & \
 	done; wait
 	sha256sum $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(BUILD)/eco2/gds/$(TOP).gds \
+	  $(BUILD)/lp/gds/$(TOP).gds \
 	  $(GDS_REPEAT)/*.gds \
 	  | tee $(GDS_REPEAT)/sha256.txt
 	for release in $(GDS_REPEATED); do \
