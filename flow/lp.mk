@@ -259,3 +259,35 @@ $(PICTURES)/layout_lp.png: $(LP_FINAL)/$(TOP).odb scripts/layout_picture.py scri
 	mkdir -p $(@D)
 	python3 scripts/layout_picture.py --def $(LP_FINAL)/$(TOP).def --lefs $(CELL_LEFS) --mark '*u_ram.u_clock_gate.u_icg' \
 	  --mark-pixels 6 --mark-label "memory clock gates" --out $@
+
+# -----------------------------------------------------------------------------
+# Memory clock gates' enable timing and the global-route map, for the record
+# -----------------------------------------------------------------------------
+LP_GATES    := $(LP)/gates
+SIGNOFF_LP  ?= $(BUILD)/signoff/sru_lp
+
+.PHONY: lp-gates lp-route-map lp-route-map-fails
+
+lp-gates: $(LP_FINAL)/$(TOP).odb
+	for corner in SS FF; do \
+	  LP_CORNER=$$corner LP_GATES=$(LP_GATES) SIGNOFF_RUN=$(SIGNOFF_LP) $(LAYOUT) flow/lp_gates.tcl \
+	    > $(LP_GATES)_$$corner.log 2>&1 || { tail -5 $(LP_GATES)_$$corner.log; exit 1; }; \
+	done
+	for report in $(LP_GATES)/SS_max.rpt $(LP_GATES)/FF_min.rpt; do \
+	  echo "$$(basename $$report): $$(grep -E '\((MET|VIOLATED)\)' $$report | awk '{ print $$(NF - 1) }' | sort -g \
+	    | sed -n '1p;$$p' | tr '\n' ' ')"; \
+	done
+
+# Guide use of 2.0's and 2.2's global routes after the clock tree
+lp-route-map: $(LP)/route/$(TOP).odb $(COMPACT)/route/$(TOP).odb scripts/route_map.py
+	for release in 2_0:$(COMPACT) 2_2:$(LP); do \
+	  python3 scripts/route_map.py --guide $${release#*:}/route/route.guide --def $${release#*:}/route/$(TOP).def \
+	    --lefs $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef --scale 1.0 \
+	    --out $(PICTURES)/route_map_$${release%%:*}.png || exit 1; \
+	done
+
+lp-route-map-fails: scripts/route_map.py
+	python3 scripts/route_map.py --guide tests/cases/route_map/bad.guide --def $(LP)/route/$(TOP).def \
+	  --lefs $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef --out $(LP)/checks/bad_map.png \
+	  > $(LP)/checks/bad_map.log; test $$? -eq 1
+	grep "^route_map: FAIL" $(LP)/checks/bad_map.log
