@@ -73,3 +73,23 @@ sru_eco2,setup_slack_ns,0.003899
 sru_eco2,synth_cells,100746
 sru_eco2,timed_endpoints,139260
 sru_eco2,wire_length_um,1.05347e+06
+sru_lp,bench_cycles,110555
+sru_lp,bench_luma_px_per_cycle,2.857
+sru_lp,bench_roi70_luma_px_per_cycle,2.353
+sru_lp,bench_roi70_plain_luma_px_per_cycle,2.934
+sru_lp,bench_steady_end_ns,74482.3
+sru_lp,bench_steady_start_ns,28420.8
+sru_lp,cell_area_um2,20277.8
+sru_lp,core_area_um2,56016.1
+sru_lp,core_aspect_ratio,1.60462
+sru_lp,die_area_um2,57072
+sru_lp,excepted_endpoints,140
+sru_lp,exceptions,9
+sru_lp,hold_slack_ns,0.006115
+sru_lp,max_delays_ns,0.714
+sru_lp,period_ns,0.714
+sru_lp,power_mw,121.348
+sru_lp,setup_slack_ns,0.000143
+sru_lp,synth_cells,100332
+sru_lp,timed_endpoints,139336
+sru_lp,wire_length_um,1.00433e+06
