@@ -360,3 +360,43 @@ gives each fault with its fix and what covers it.
 |      | 0xFFFF_FFFE and ID 0x53525501, so  |          |                                      |                                    |
 |      | the unit target fails on 2.1.      |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
+
+
+4. Low-power base
+=================
+
+The plan of the low-power base (*Psephite-SRU Plan*, section 18) went through
+one review, which found the faults of the next table. Its open point, whether
+a mutant of 2.1 was caught only because the memory model returns unknown data
+after an idle edge, is answered in the record of run lp: none was.
+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| L1   | The clock-tree stage moves every   | high     | The stage takes each memory's gate   | ``make lp-memory-clocks`` on the   |
+|      | macro's clock pin onto a new       |          | as that buffer: the gate's clock pin | final layout and its bad cases (a  |
+|      | buffer from the nearest register   |          | is taken off the tree and hung on    | macro clock moved onto a buffer, a |
+|      | leaf, which would leave the 26     |          | it, the gate stands at the macro's   | gate shared, a test pin on         |
+|      | gates driving nothing and the      |          | clock pin, and the macro stays on    | scan_en); the power check of the   |
+|      | memories clocked in every cycle    |          | the gate's output. The gate taps the | whole run; ``memory_arrivals.rpt`` |
+|      | again (about 210 mW).              |          | tree three buffers above the leaf,   | (record low_power)                 |
+|      |                                    |          | and the stage reports gate and macro |                                    |
+|      |                                    |          | arrival against the register mean.   |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| L2   | Built as the lanes' gates, the     | medium   | The gate's enable is the request     | ``make lp-gate-scan`` (no memory   |
+|      | memory gates would take scan_en on |          | ANDed with NOT scan_en, and its test | clock edge while scan_en is 1, 26  |
+|      | their test pins, and every memory  |          | pin is tied low, so no memory is     | of 26) and ``make                  |
+|      | would be clocked and written in    |          | clocked in shift. The first layout,  | lp-gate-scan-fails`` on a netlist  |
+|      | shift. Tying the test pin low      |          | with the request alone, clocked all  | whose gate takes scan_en on its    |
+|      | alone leaves the enable on the     |          | 26 memories in the scan shift        | test pin                           |
+|      | request registers, which shift     |          | simulation. Equivalence holds        |                                    |
+|      | chain data.                        |          | scan_en at 0.                        |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| L3   | Hold at FF not below 2.1's +4.9    | low      | Hold is held to the specification's  | Sign-off slack at every corner in  |
+|      | ps, held as a goal, rests on one   |          | bar (at least 0 with 8 ps            | the whole run of sru_lp; the       |
+|      | packer port register and could     |          | uncertainty at SS and FF). 2.1's     | record's table of hold at each     |
+|      | fail sign-off on an incidental     |          | +4.9 ps is reported against, not a   | corner and hold buffers by class   |
+|      | figure once fewer hold buffers     |          | goal, and the later round's margin   | against 2.1's                      |
+|      | thin the margins.                  |          | (0 ps) is given with its buffer      |                                    |
+|      |                                    |          | count.                               |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+

@@ -693,3 +693,43 @@ Only the masks of M1 to M4 and V1 to V3 change. The LEF abstract is 2.0's, so
 the SoC's floorplan, routing and power grid at the block stay as they are.
 The timing views differ from 2.0's only through the changed nets, and the
 figures of the sign-off run are given in the README.
+
+14. Release 2.2
+===============
+
+Release 2.2 is release 2.1's function with a clock gate in front of every
+memory, laid out anew on 2.0's outline (run low_power). Each memory is
+clocked only in a cycle in which it is read or written, and not at all while
+``scan_en`` is 1. Ports, registers, ID (0x53525502), clocks, resets, modes,
+budgets, the pins and their order, and the output cycle for cycle are 2.1's,
+so 2.2 is a drop-in for 2.0 and 2.1. Every mask is made again.
+
+14.1 What changes for the SoC
+-----------------------------
+
+Nothing changes for software: the register map, PLAIN, the throughput and the
+driver sequences of sections 10 and 13 hold as they are, and ID reads 2.1's
+value, so a driver cannot tell 2.2 from 2.1.
+
+The power at the workload falls as the next table gives, since an idle
+memory no longer draws clock power (40% ROI tiles, TT, the whole sign-off
+runs of runs eco2 and low_power).
+
+==========================  ==============  ==============
+Figure                      Release 2.1     Release 2.2
+==========================  ==============  ==============
+Power at the workload       210.3 mW        121.3 mW
+Memories, of that           142.8 mW        57.1 mW
+Static IR drop, VDD / VSS   1.49 / 1.68%    1.15 / 1.44%
+==========================  ==============  ==============
+
+The saving is
+measured with the kit's memory model, which charges 1.345 pJ on each edge of
+a memory's clock whatever its enable. A compiled memory that gates its own
+clock on its enable would show less saving, because such a memory would
+already draw less than the model says.
+
+In scan shift the memories are neither clocked nor written, so their contents
+survive a scan load, and a test program that expects a memory to take shifted
+data must write it in capture. The hand-off views have 2.1's abstract outline
+and pins line for line, and new Liberty models, parasitics and netlist.

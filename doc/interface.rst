@@ -995,8 +995,10 @@ A reset that meets a transfer in progress ends it as the next table shows.
 11. Changes between releases
 =============================
 
-Release 2.1 adds CTRL.PLAIN and reads ID as 0x53525502, and changes nothing
-else. In releases 1.0 to 2.0, ID reads 0x53525501, and CTRL bits 7:4 read 0
+Release 2.2 has release 2.1's ports, registers, ID and cycle behaviour. Its
+memories are clocked only in cycles in which they are read or written, and
+not at all in scan shift, which no port shows. Release 2.1 adds CTRL.PLAIN and
+reads ID as 0x53525502, and changes nothing else. In releases 1.0 to 2.0, ID reads 0x53525501, and CTRL bits 7:4 read 0
 and ignore writes, so every tile that its map marks as ROI is an ROI tile.
 Release 2.0 is release 1.1 on a smaller outline, and release 1.1 changes
 CTRL.RUN and the conditions of coefficient accesses. Release 1.0 differs from

@@ -1330,3 +1330,115 @@ CI runs the twice-patched bench and unit benches, the spare check's bad cases
 on 2.0's placed layout, and ``signoff run --only lock,design,bench`` on
 sru_eco2. The ECO stage needs 2.0's routed database, whose flow takes about 10
 minutes, so it runs in ``make signoff`` only.
+
+18. Low-power base (release 2.2)
+================================
+
+Release 2.2 is release 2.1's function with a clock gate in front of every
+memory, laid out anew on 2.0's outline and pins, so that it drops in for 2.0
+and 2.1 with every mask made again. Its source is 1.0's RTL with
+``eco/rtl.patch``, ``eco/eco2/rtl.patch`` and then ``eco/lp/rtl.patch``
+applied to a copy. The reference model and the top-level bench are 2.1's, and
+``eco/lp/bench.patch`` only ties the memories' new ``scan_en`` input low in
+three unit benches. The layout has its own settings (``flow/settings_lp.tcl``),
+make include (``flow/lp.mk``) and build folder, and is signed off by
+``signoff/sru_lp.toml``.
+
+18.1 Power before the change
+----------------------------
+
+The power check of 2.1's record run (run eco2, 40% ROI tiles, TT) gives the
+groups below, from ``scripts/power_groups.py``. The memories' figure holds the
+fixed array power that sign-off adds to each macro (1.5 mW for a 256 x 64 and
+2.8 mW for a 256 x 128, 44.2 mW in all) and their 98.0 mW of clock power.
+
+==========================  =========  ========
+Group                       mW         Share
+==========================  =========  ========
+Memories (26)               142.79     67.9%
+Clock network               18.84      9.0%
+Registers                   31.82      15.1%
+Logic                       13.16      6.3%
+Leakage                     3.72       1.8%
+Total                       210.33     100%
+==========================  =========  ========
+
+Both memory views charge 1.345 pJ on each edge of the clock pin with no
+condition on the enable, so every macro draws 3.77 mW of clock power whether
+it is used or not. ``scripts/memory_access.py`` takes each macro's enable duty
+from the workload's activity, which is the share of cycles in which it is read
+or written. The shares differ from the first estimate, as the next table
+shows.
+
+=========================  ======  ===========  ========  ===================
+Memories                   Count   Estimate     Measured  Gated clock power
+=========================  ======  ===========  ========  ===================
+Luma and chroma lines      15      about 5%     8.0%      4.54 mW
+Tile maps                  4       under 2%     0.08%     0.01 mW
+Seam strips                3       about 15%    4.7%      0.53 mW
+Coefficients               4       about 60%    47.5%     7.15 mW
+All                        26                   12.5%     12.23 mW
+=========================  ======  ===========  ========  ===================
+
+The workload runs one stripe, so only the first tile-map bank is used. With
+one gate a macro, the memory clock power falls from 97.96 to 12.23 mW, and the
+prediction for 2.2 is 210.33 - 85.72 + 0.03 (the gates) = 124.6 mW, against
+the first estimate of about 126 mW and the goal of 150 mW.
+
+18.2 Memory clock gates
+-----------------------
+
+Each memory wrapper holds a clock gate (the kit's ICGx2) whose enable is the
+registered request that drives the macro's ``ce_in``, ANDed with NOT
+``scan_en``, and whose test enable is tied low. A macro therefore sees a
+clock edge only in a cycle in which it is read or written, and none in scan
+shift, where its request registers hold chain data (review row L2). Every
+macro has a gate of its own, including the two halves of a coefficient store.
+Equivalence holds ``scan_en`` at 0. The scan stage gives every other clock
+gate ``scan_en`` as its test enable, and leaves a gate that clocks a memory as
+it is.
+
+The clock-tree stage takes the macros' clock pins off the tree, as in every
+release, and hangs them on the register tree once it stands. Where the
+macro's clock comes from its own gate, the gate's clock pin is taken off and
+hung instead, the gate is placed at the macro's clock pin, and the macro stays
+on the gate's output (review row L1). A gate is about 85 ps slower than a tree
+buffer at SS, so on the nearest register leaf's input its macro was clocked
+58 ps after the registers' mean (run low_power, attempt 1). The gate
+therefore taps the tree three buffers above that leaf, and the macros of the
+final layout are clocked between 11 ps before and 17 ps after the mean at
+SS. The stage reports each gate's
+and macro's arrival against the register mean in ``memory_arrivals.rpt``.
+
+18.3 Area
+---------
+
+2.1 holds 30,455 hold buffers, 2,444 um2 of its 21,717 um2 of cells. By the
+place where each ends (``scripts/hold_buffers.py``), 19,201 are on scan shift
+paths, 4,762 at memory pins, 3,687 on functional paths inside core_clk and the
+rest at crossings, ports and shared cones. By stage, the clock-tree stage put
+in 20,248, routing 3,053 and the repair stage 7,186, of which 2,410 came from
+the slew round that repeated the 10 ps margin over the whole block. The
+layout of 2.2 does the following against them.
+
+* The chains keep their registers, but after the clock tree each runs leaf by
+  leaf (``order_chains_by_leaf`` in ``flow/stitch.tcl``), so most shift paths
+  launch and capture on one leaf net. Buffers and inverter pairs that repair
+  had put on the old chain links and that drive nothing afterwards are
+  removed.
+* Each line-buffer memory's write-data pin gets a buffer beside it before hold
+  repair (960 in all), so that the memories' hold buffers sit on short nets.
+* The repair stage's first round runs design repair again after its hold
+  repair, and later rounds repair hold only below zero.
+* Setup repair on global routes changes a few cells at a time on failing
+  paths, and hold on global routes is repaired to 5 ps, since the repair
+  stage repairs it to 10 ps on the routed wires.
+
+18.4 Floorplan
+--------------
+
+The outline and macro rows are 2.0's. The pins are placed as 2.0's floorplan
+places them, pin for pin, because the pin placer spreads each group over its
+span in an order that follows the netlist. The spine moves 5.4 um north, so
+that the south strip, which was tightest in 2.0 beside the tile maps, gets the
+rows that the north strip left free.

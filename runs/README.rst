@@ -45,6 +45,14 @@ release_2_0                sign-off     +3.6      0.0       +5.0    --          
 eco2                       ECO 2.1      +5.2      0.0       +3.1    2           0      21,717
 eco2, record run           sign-off     +3.9      0.0       +4.9    --          0      21,717
 release_2_1                sign-off     +3.9      0.0       +4.9    --          0      21,717
+low_power, attempt 1       ECO          +4.2      0.0       +10.4   --          0      --
+low_power, attempt 2       ECO          +1.7      0.0       +4.2    --          0      20,915
+low_power, attempt 3       ECO          +4.8      0.0       +4.6    --          0      20,726
+low_power                  placement    +28.8     0.0       --      160         --     18,808
+low_power                  clock tree   +0.7      0.0       +0.6    --          --     19,706
+low_power                  route        -0.1      -0.1      +3.3    18          0      20,316
+low_power                  ECO          +0.1      0.0       +4.6    --          0      20,559
+low_power, record run      sign-off     +0.1      0.0       +6.1    --          0      20,278
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -70,6 +78,14 @@ run of ``signoff/sru_eco2.toml``.
 
 Run release_2_1 is the release run of release 2.1 on a clean clone of
 370baf5, the record run's layout rebuilt byte for byte.
+
+The rows of run low_power are release 2.2, the low-power base laid out anew
+on 2.0's outline. Its three attempts differ in the clock-tree and routing
+stages (record low_power, section 3), and the rows without an attempt are the
+final layout, attempt 3 with the pins taken from 2.0's floorplan. The route
+row's slack is the route stage's own before the repair stage, and its
+overflow the global route's after the clock tree. The record run's only
+failure was a pending row that it asked to remove.
 
 Run release_2_0 is the release run of release 2.0 on a clean clone of
 e146bf7, the record run's layout rebuilt byte for byte. The rows of run compact are release 2.0, the derivative on the 70% outline
