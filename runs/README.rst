@@ -53,6 +53,7 @@ low_power                  clock tree   +0.7      0.0       +0.6    --          
 low_power                  route        -0.1      -0.1      +3.3    18          0      20,316
 low_power                  ECO          +0.1      0.0       +4.6    --          0      20,559
 low_power, record run      sign-off     +0.1      0.0       +6.1    --          0      20,278
+release_2_2                sign-off     +0.1      0.0       +6.1    --          0      20,278
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -86,6 +87,10 @@ final layout, attempt 3 with the pins taken from 2.0's floorplan. The route
 row's slack is the route stage's own before the repair stage, and its
 overflow the global route's after the clock tree. The record run's only
 failure was a pending row that it asked to remove.
+
+Run release_2_2 is the release run of release 2.2 on a clean clone of
+b9d0bd4, the record run's layout rebuilt byte for byte. It failed only the
+mutant bar that a release counts.
 
 Run release_2_0 is the release run of release 2.0 on a clean clone of
 e146bf7, the record run's layout rebuilt byte for byte. The rows of run compact are release 2.0, the derivative on the 70% outline

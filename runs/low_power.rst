@@ -322,11 +322,20 @@ figures overstate use, and the maps serve to compare the two layouts.
 
 The layout picture marks the 26 memory gates at their macros' clock pins.
 
-11. Not done
+11. CI
+------
+
+CI (``.ci/run``) on a clean clone of 070aa12, with an empty home folder,
+passed in 1,386 s (23 minutes). It runs 2.2's unit benches, the sign-off
+command's bench on the thrice-patched copy, and the new layout through
+placement with the floorplan and scan check, the spare check, the memory
+clock check with its bad cases and the early sign-off.
+
+12. Not done
 ------------
 
 The release run counts only the locked bench's mutants, so 2.2's release run
-misses the mutant bar (section 8). The tightest global-route area stays above
+missed the mutant bar (section 8, run release_2_2). The tightest global-route area stays above
 100%. Setup at SS has 0.1 ps to spare on the ``out_tready`` path. The memory
 views are typical only, so power, IR drop and every path through a memory are
 estimates. The ECO stage of 2.2, if one is made, has 1,911 spares.
