@@ -354,6 +354,67 @@ def case_roi70():
     }
 
 
+# A slot's second bank holds entries 4096 on (band 34, column 16 on). Tall
+# stripes put ROI tiles of classes 1 to 3 there, each over a plain tile 4,096
+# entries lower, so that a lost bank bit, a wrong slot or a missing map
+# changes the expected pixels. write_case() checks that it does.
+BANK_ENTRIES = 4096
+
+
+def tall_entries(rows, rng, lower_roi, upper_roi):
+    entries = random_entries(rows, rng, lower_roi).reshape(-1)
+    upper = np.arange(entries.size) >= BANK_ENTRIES
+    roi = upper & (rng.random(entries.size) < upper_roi)
+    entries[roi] = 1 | (rng.integers(1, 4, size=int(roi.sum())) << 1)
+    entries[upper & ~roi] &= ~1
+    entries[np.flatnonzero(roi) - BANK_ENTRIES] &= ~1
+    return entries.reshape(model.band_count(rows), model.FRAME_TILES)
+
+
+def case_tall():
+    rng = np.random.default_rng(808)
+    rows = 552
+
+    # One stripe a slot after a core reset: frame 6 fills slot 0 and frame 7
+    # slot 1, the second sent while the first stripe runs. Few ROI tiles
+    # below band 34 keep the run short.
+    maps = [tall_entries(rows, rng, 0.1, 0.5) for _ in range(2)]
+    words = map_words(1, 6, maps[0])
+    schedule = [len(words)]
+    words += map_words(1, 7, maps[1])
+    schedule.append(len(words))
+    return {
+        "rows": rows,
+        "taps": CUSTOM_TAPS,
+        "coefficients": coefficient_set(rng),
+        "stripes": [(1, 6, 1, *stripe_images(rows, rng)),
+                    (1, 7, 3, *stripe_images(rows, rng))],
+        "words": words,
+        "schedule": schedule,
+        "slots": [0, 1],
+        "maps": maps,
+    }
+
+
+def case_product():
+    rng = np.random.default_rng(909)
+    rows = 1080
+
+    # The product's stripe at the register defaults, with a full map
+    entries = tall_entries(rows, rng, 0.4, 0.5)
+    words = map_words(0, 3, entries)
+    return {
+        "rows": rows,
+        "taps": model.DEFAULT_TAPS,
+        "coefficients": coefficient_set(rng),
+        "stripes": [(0, 3, 0, *stripe_images(rows, rng))],
+        "words": words,
+        "schedule": [len(words)],
+        "slots": [0],
+        "maps": [entries],
+    }
+
+
 CASES = {
     "basic":      case_basic,
     "seams":      case_seams,
@@ -362,6 +423,8 @@ CASES = {
     "workload":   case_workload,
     "plain":      case_plain,
     "roi70":      case_roi70,
+    "tall":       case_tall,
+    "product":    case_product,
 }
 
 
@@ -421,6 +484,36 @@ def roi_coverage(luma, entries):
     return set(np.unique(bucket[mask]).tolist()), set(((entries[roi] >> 1) & 3).tolist())
 
 
+def check_tall_stripe(name, case, tracker, index, entries, luma, cb, cr):
+    """The stripe's slot, and pixels that a lost bank, the other slot's map
+    or no map would change."""
+    slot = case["slots"][index]
+    if tracker.in_use != slot:
+        sys.exit(f"{name}: stripe {index} uses slot {tracker.in_use}, {slot} intended")
+    stream, frame, number = case["stripes"][index][:3]
+    first = model.STRIPE_TILES * number
+    own = np.asarray(case["maps"][index]).reshape(-1)
+    upper = np.arange(own.size) >= BANK_ENTRIES
+    if not upper.any() or not (own[upper] & 1).any():
+        sys.exit(f"{name}: stripe {index} has no ROI tile past entry {BANK_ENTRIES}")
+    lost_bank = own.copy()
+    lost_bank[upper] = own[np.flatnonzero(upper) - BANK_ENTRIES]
+    wrong = {"lost bank": lost_bank.reshape(-1, model.FRAME_TILES)[:, first:first + model.STRIPE_TILES],
+             "no map": None}
+    for other, frame_map in enumerate(case["maps"]):
+        if other != index:
+            wrong["other slot"] = np.asarray(frame_map)[:, first:first + model.STRIPE_TILES]
+    good = model.process_stripe(luma, cb, cr, entries, case["coefficients"], case["taps"], case["rows"])[0]
+    for label, bad in wrong.items():
+        if bad is not None and bad.shape != entries.shape:
+            continue
+        luma_out = model.process_stripe(luma, cb, cr, bad, case["coefficients"], case["taps"], case["rows"])[0]
+        changed = int((luma_out != good).sum())
+        if changed == 0:
+            sys.exit(f"{name}: stripe {index} gives the same pixels with {label}")
+        print(f"{name:<11} stripe {index}: {label} changes {changed} luma pixels")
+
+
 def write_case(name, case, folder):
     rows = case["rows"]
     words = case["words"]
@@ -447,6 +540,8 @@ def write_case(name, case, folder):
         sent = due
 
         entries = tracker.stripe_start(stream, frame, number)
+        if "slots" in case:
+            check_tall_stripe(name, case, tracker, len(tags), entries, luma, cb, cr)
         planes = model.process_stripe(luma, cb, cr, entries,
                                       case["coefficients"], case["taps"], rows, shed)
         if entries is not None:

@@ -277,3 +277,36 @@ def test_plain_out_of_range():
     luma, cb, cr, entries, words, rows = plain_stripe(np.random.default_rng(13))
     with pytest.raises(ValueError):
         model.process_stripe(luma, cb, cr, entries, words, model.DEFAULT_TAPS, rows, 0x10)
+
+
+# ==============================================================================
+# Tall-stripe cases
+# ==============================================================================
+
+import make_cases  # noqa: E402
+
+
+def test_tall_entries_over_plain_tiles():
+    rng = np.random.default_rng(1)
+    entries = make_cases.tall_entries(552, rng, 0.4, 0.5).reshape(-1)
+    upper = np.flatnonzero(entries[make_cases.BANK_ENTRIES:] & 1) + make_cases.BANK_ENTRIES
+    assert upper.size > 0
+    assert ((entries[upper] >> 1) & 3).min() >= 1
+    assert (entries[upper - make_cases.BANK_ENTRIES] & 1 == 0).all()
+
+
+def test_tall_check_rejects_a_map_blind_to_the_bank():
+    case = make_cases.case_tall()
+    maps = [np.asarray(frame_map).copy() for frame_map in case["maps"]]
+    flat = maps[0].reshape(-1)
+    flat[make_cases.BANK_ENTRIES:] = flat[:flat.size - make_cases.BANK_ENTRIES]
+    case["maps"] = maps
+
+    # Entries of the first stripe as its slot would give them
+    stream, frame, number, luma, cb, cr = case["stripes"][0]
+    first = model.STRIPE_TILES * number
+    entries = maps[0][:, first:first + model.STRIPE_TILES]
+    tracker = model.MapTracker(case["rows"])
+    tracker.in_use = 0
+    with pytest.raises(SystemExit, match="lost bank"):
+        make_cases.check_tall_stripe("tall", case, tracker, 0, entries, luma, cb, cr)
