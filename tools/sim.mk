@@ -35,7 +35,7 @@ RANDOM_RUNS     = $(shell python3 -c 'import json; print(*json.load(open("design
 RANDOM_SOURCES  = $(RTL) tb/sru_tb_pkg.sv tb/sru_tb.sv tb/models/fakeram_256x64.sv \
                   tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 RANDOM_SIM      = poppy sim --threads 1 --build-threads 1 --cache $(RANDOM_DIR)/cache -Irtl \
-                  --timescale 1ns/1ps --top sru_tb --two-state-module $(TOP)
+                  --timescale 1ns/1ps --top $(BENCH_TOP) --two-state-module $(TOP)
 
 .PHONY: bench-random
 
@@ -52,3 +52,18 @@ bench-random: $(RANDOM_SOURCES) design.json
 	  | xargs -r grep -H -m 2 -E "ERROR|BENCH FAIL" || true
 	awk '{ n[$$1]++ } END { printf "%d passed, %d failed\n", n["pass"], n["FAIL"] }' $(RANDOM_DIR)/summary.txt
 	test $$(grep -c "^pass" $(RANDOM_DIR)/summary.txt) -eq $$(( $(words $(RANDOM_SEEDS)) * $(words $(RANDOM_RUNS)) ))
+
+# -----------------------------------------------------------------------------
+# One run of the top-level bench on a patched copy
+# -----------------------------------------------------------------------------
+# $(call bench_run,SOURCE_DIR,FILES,PLUSARGS,LOG): passes on exit 0 with BENCH
+# PASS as the last line; on a failure the first errors are printed.
+BENCH_TOP ?= sru_tb
+BENCH_RUN := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top $(BENCH_TOP) -I .
+
+define bench_run
+	mkdir -p $(dir $(4))
+	$(BENCH_RUN) --cache $(dir $(4))cache -I $(1)/tb -I $(1)/rtl $(2) $(3) > $(4) 2>&1 \
+	  && test "$$(tail -n 1 $(4))" = "BENCH PASS" || { grep -m 5 -i -E "error|BENCH FAIL" $(4); exit 1; }
+	@echo "$(3): BENCH PASS"
+endef
