@@ -64,6 +64,38 @@ lp-bench-check: $(LP_SRC)/applied
 	signoff run signoff/sru_lp.toml --only lock,design,bench --out $(BUILD)/signoff/lp-bench-check
 
 # -----------------------------------------------------------------------------
+# Memory clock judgement
+# -----------------------------------------------------------------------------
+# One run of the top-level bench with the counting memory models, on the copy
+# in LP_SRC as it stands, so that a planted fault in that copy is kept. The
+# check target passes on the clean copy and requires the judgement's message
+# from a copy with luma line buffer 0's gate held shut.
+.PHONY: lp-memory-judgement lp-memory-judgement-check
+
+LP_JUDGEMENT_FILES = tests/models/fakeram_256x64.sv tests/models/fakeram_256x128.sv tb/models/icg_cell.sv \
+                     $(addprefix $(LP_SRC)/,$(RTL)) $(LP_SRC)/tb/sru_tb_pkg.sv $(LP_SRC)/tb/sru_tb.sv
+LP_JUDGEMENT_LOG  ?= $(LP)/judgement/basic.log
+
+lp-memory-judgement:
+	$(call bench_run,$(LP_SRC),$(LP_JUDGEMENT_FILES),+test=basic +period_ns=0.714,$(LP_JUDGEMENT_LOG))
+
+lp-memory-judgement-check: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory lp-memory-judgement
+	rm -rf $(LP)/judgement/shut
+	mkdir -p $(LP)/judgement/shut
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP)/judgement/shut/
+	patch -s -p1 -d $(LP)/judgement/shut < tests/cases/faults/memory_gate_shut.patch
+	! $(MAKE) --no-print-directory lp-memory-judgement LP_SRC=$(LP)/judgement/shut \
+	    LP_JUDGEMENT_LOG=$(LP)/judgement/shut/basic.log > $(LP)/judgement/shut.log 2>&1
+	grep -m 1 "memory clock and ce_in disagree" $(LP)/judgement/shut.log
+
+# The product's 1080-row stripe, which runs beside the bench's twelve runs
+.PHONY: lp-product
+
+lp-product: $(LP_SRC)/applied
+	$(call bench_run,$(LP_SRC),$(LP_JUDGEMENT_FILES),+test=product +period_ns=0.714,$(LP)/judgement/product.log)
+
+# -----------------------------------------------------------------------------
 # Synthesis of the thrice-patched copy: the netlist that the layout starts from
 # -----------------------------------------------------------------------------
 lp-synth: $(LP)/synth/$(TOP).v

@@ -24,22 +24,31 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef",
 ]
 
-# Memories
+# Memories. The models behave as the ones in tb/models and also count their
+# clock edges, so that every run of the bench judges each macro's clock
+# against its ce_in.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tests/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tests/models/fakeram_256x128.sv"]
 
 # Memory clock gating: a macro's clock rises in exactly the cycles in which
 # its ce_in is high, each of the 26 macros is accessed, and none is clocked
 # in reset or while the block is idle
 [[extra_bench]]
 top      = "memory_clock_tb"
-files    = ["tests/bench/memory_clock_pkg.sv", "tests/bench/memory_clock_monitor.sv", "tests/bench/memory_clock_tb.sv"]
+files    = ["tests/bench/memory_clock_tb.sv"]
 plusargs = [""]
+
+# The product's stripe: 1080 rows at the register defaults with a full map.
+# It takes 11 s, which the twelve runs of the bench cannot spare.
+[[extra_bench]]
+top      = "sru_tb"
+files    = ["build/lp/src/tb/sru_tb_pkg.sv", "build/lp/src/tb/sru_tb.sv"]
+plusargs = ["+test=product"]
 
 # Modes
 [[mode]]
@@ -108,3 +117,16 @@ fails = "bench:run/test=axi"
 name  = "plain_class_swapped"
 build = "patch -p1 -d build/lp/src < tests/cases/faults/plain_class_swapped.patch"
 fails = "bench:run/test=maps"
+
+# The memory clock judgement must catch a gate held open, which no pixel
+# shows, and a gate held shut, by its own message
+[[fault]]
+name  = "memory_gate_open"
+build = "patch -p1 -d build/lp/src < tests/cases/faults/memory_gate_open.patch"
+fails = "bench:run/test=basic"
+
+[[fault]]
+name    = "memory_gate_shut"
+build   = "patch -p1 -d build/lp/src < tests/cases/faults/memory_gate_shut.patch"
+command = "make lp-memory-judgement"
+says    = "memory clock and ce_in disagree"

@@ -83,10 +83,12 @@ module memory_clock_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      core_clk = 1'b1;
-      cfg_clk  = ~cfg_clk;
+      core_clk                   = 1'b1;
+      memory_clock_pkg::core_clk = 1'b1;
+      cfg_clk                    = ~cfg_clk;
       #(period_ns / 2.0);
-      core_clk = 1'b0;
+      core_clk                   = 1'b0;
+      memory_clock_pkg::core_clk = 1'b0;
     end
   end
 
@@ -191,20 +193,6 @@ module memory_clock_tb;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
-  );
-
-  // One monitor on the clock pin of every memory macro. Binding by module
-  // finds the macros whether the design is hierarchical or flattened, and
-  // every wrapper's clock is core_clk.
-  bind fakeram_256x64  memory_clock_monitor u_clock_monitor (
-    .core_clk (memory_clock_tb.core_clk),
-    .clk      (clk),
-    .ce_in    (ce_in)
-  );
-  bind fakeram_256x128 memory_clock_monitor u_clock_monitor (
-    .core_clk (memory_clock_tb.core_clk),
-    .clk      (clk),
-    .ce_in    (ce_in)
   );
 
   // --------------------------------------------------------------------------

@@ -1,6 +1,10 @@
 // ============================================================================
-// memory_clock_pkg.sv : memory clock counters shared by the monitors
+// memory_clock_pkg.sv : memory clock counts shared by the memory models
 // ============================================================================
+// Every memory model includes this file, so the guard keeps one copy.
+`ifndef MEMORY_CLOCK_PKG_SV
+`define MEMORY_CLOCK_PKG_SV
+
 package memory_clock_pkg;
 
   // --------------------------------------------------------------------------
@@ -23,6 +27,15 @@ package memory_clock_pkg;
   localparam int REPORT_LIMIT = 8;
 
   // --------------------------------------------------------------------------
+  // Bench side
+  // --------------------------------------------------------------------------
+  // The bench copies the ungated core_clk here and sets judging once reset
+  // has acted. A model sees only its own gated clock, so it cannot tell
+  // where a cycle ends without this copy.
+  logic        core_clk             = 1'b0;
+  bit          judging              = 1'b0;
+
+  // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
   int unsigned edges [MACROS]       = '{default: 0};
@@ -31,7 +44,7 @@ package memory_clock_pkg;
   string       macro_name [MACROS]  = '{default: ""};
   int          unknown_macros       = 0;
   int          violations           = 0;
-  bit          judging              = 1'b0;
+  string       first_violation      = "";
 
   function automatic int group_of(input int macro);
     if (macro >= FIRST_COEFFICIENT) return COEFFICIENT;
@@ -138,6 +151,10 @@ package memory_clock_pkg;
     end
     if (judging && !(enable === 1'b1 && rises == 1) && !(enable === 1'b0 && rises == 0)) begin
       violations++;
+      if (violations == 1) begin
+        first_violation = $sformatf("%0d clock edges at %s in the cycle ending at %0.3f ns, with ce_in %b",
+                                    rises, macro_name[macro], now, enable);
+      end
       if (violations <= REPORT_LIMIT) begin
         $display("%0.3f ns: %0d clock edges at %s in a cycle with ce_in %b (%s edge %0d)", now, rises,
                  macro_name[macro], enable, group_name(group_of(macro)), edges[macro]);
@@ -146,3 +163,55 @@ package memory_clock_pkg;
   endfunction
 
 endpackage
+
+// ============================================================================
+// Clock watch inside each memory model
+// ============================================================================
+module memory_clock_monitor (
+  input logic clk,
+  input logic ce_in
+);
+
+  import memory_clock_pkg::*;
+
+  int          macro    = -1;
+  logic        open     = 1'b0;
+  logic        expected = 1'b0;
+  int unsigned rises    = 0;
+
+  initial begin
+    macro = attach($sformatf("%m"));
+  end
+
+  // ce_in is taken as the clock gate's latch takes it, through the low phase
+  // of core_clk. Reading it at the macro's own edge instead would depend on
+  // the order of events in that time step.
+  always_latch begin
+    if (!memory_clock_pkg::core_clk) begin
+      open = ce_in;
+    end
+  end
+
+  always @(posedge memory_clock_pkg::core_clk) begin
+    expected = open;
+  end
+
+  always @(posedge clk) begin
+    rises++;
+    if (macro >= 0) begin
+      note_edge(macro);
+    end
+  end
+
+  // Cycle judged at the falling edge, once every event of its rising edge
+  // has settled
+  always @(negedge memory_clock_pkg::core_clk) begin
+    if (macro >= 0) begin
+      note_cycle(macro, expected, rises, $realtime);
+    end
+    rises = 0;
+  end
+
+endmodule
+
+`endif
