@@ -95,6 +95,29 @@ lp-memory-judgement-check: $(LP_SRC)/applied
 lp-product: $(LP_SRC)/applied
 	$(call bench_run,$(LP_SRC),$(LP_JUDGEMENT_FILES),+test=product +period_ns=0.714,$(LP)/judgement/product.log)
 
+# The tall stripes and the product stripe on 2.1's source, with 2.1's memory
+# models and the pixel checks alone: only the top-level bench's part of the
+# third bench patch is applied, and PIXELS_ONLY leaves the judgement out,
+# because 2.1 clocks every memory in every cycle.
+.PHONY: lp-tall-2.1 lp-tall-2.1-run
+
+LP_TALL_21 := $(LP)/tall-2.1
+
+lp-tall-2.1: $(ECO2_SRC)/applied eco/lp/bench.patch
+	rm -rf $(LP_TALL_21)
+	mkdir -p $(LP_TALL_21)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(LP_TALL_21)/
+	awk '/^diff /{ keep = ($$0 ~ / ub\/tb\/sru_tb.sv$$/) } keep' eco/lp/bench.patch > $(LP_TALL_21)/top.patch
+	patch -s -p1 -d $(LP_TALL_21) < $(LP_TALL_21)/top.patch
+	for run in short_band product; do \
+	  $(MAKE) --no-print-directory lp-tall-2.1-run LP_TALL_RUN=$$run || exit 1; \
+	done
+
+lp-tall-2.1-run:
+	$(call bench_run,$(LP_TALL_21),-DPIXELS_ONLY tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+	  tb/models/icg_cell.sv $(addprefix $(LP_TALL_21)/,$(RTL)) $(LP_TALL_21)/tb/sru_tb_pkg.sv $(LP_TALL_21)/tb/sru_tb.sv, \
+	  +test=$(LP_TALL_RUN) +period_ns=0.714,$(LP_TALL_21)/$(LP_TALL_RUN).log)
+
 # -----------------------------------------------------------------------------
 # Synthesis of the thrice-patched copy: the netlist that the layout starts from
 # -----------------------------------------------------------------------------
