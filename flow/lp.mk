@@ -93,7 +93,7 @@ lp-memory-judgement-check: $(LP_SRC)/applied
 .PHONY: lp-product
 
 lp-product: $(LP_SRC)/applied
-	$(call bench_run,$(LP_SRC),$(LP_JUDGEMENT_FILES),+test=product +period_ns=0.714,$(LP)/judgement/product.log)
+	$(call bench_run,$(LP_SRC),$(LP_JUDGEMENT_FILES),+test=product +period_ns=0.714,$(LP)/product/product.log)
 
 # The tall stripes and the product stripe on 2.1's source, with 2.1's memory
 # models and the pixel checks alone: only the top-level bench's part of the
