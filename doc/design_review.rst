@@ -400,3 +400,75 @@ after an idle edge, is answered in the record of run lp: none was.
 |      | thin the margins.                  |          | (0 ps) is given with its buffer      |                                    |
 |      |                                    |          | count.                               |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
+
+5. Release 2.2 bench gaps
+=========================
+
+The first release run of 2.2 (commit b9d0bd4) failed the mutant bar alone,
+because a release counts only the top-level bench and that bench never reached
+tile-map banks 1 and 3 and did not judge the memory clocks. Rows G1 and G2
+are those two gaps. The plan of the bench work then went through one review,
+which found the faults B1 to B5 and checked that no case had ROWS above 136,
+that bank 1 begins at entry 4096 and that a 1080-row map has 1,020 words. The
+next table gives each row with the run that now covers it.
+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| G1   | No run of the top-level bench took | high     | The short-band run ends with two     | +test=short_band (banks 1 and 3    |
+|      | a stripe taller than 136 rows, so  |          | 552-row stripes, one in each map     | accessed 37 times each),           |
+|      | no run reached tile-map banks 1    |          | slot, and the product's 1080-row     | +test=product, mutant 8 caught     |
+|      | and 3 (map words 512 on), nor the  |          | stripe runs beside the twelve runs.  | (run bench_gaps)                   |
+|      | band counters and line buffers     |          |                                      |                                    |
+|      | past band 8. Survivor 8 of 2.2's   |          |                                      |                                    |
+|      | draw (bank 1's gate held shut)     |          |                                      |                                    |
+|      | passed the locked bench.           |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| G2   | That a memory's clock rises        | high     | The memory models count into a       | Every run on the RTL and both      |
+|      | exactly in the cycles in which its |          | shared package and every run of the  | netlists; mutant 28 caught;        |
+|      | ce_in is high was judged only by   |          | top-level bench judges each macro's  | planted faults memory_gate_open    |
+|      | an extra bench, which a release    |          | clock, cycle by cycle.               | and memory_gate_shut (run          |
+|      | does not count, in one run without |          |                                      | bench_gaps)                        |
+|      | resets or backpressure. Survivor   |          |                                      |                                    |
+|      | 28 (seam strip 0's gate held open) |          |                                      |                                    |
+|      | passed the locked bench.           |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| B1   | Tall stripes of plain tiles pass   | high     | From band 34 on, ROI tiles of        | +test=short_band, with mutant 8    |
+|      | with bank 1's gate held shut, a    |          | classes 1 to 3 over plain tiles      | caught in it; a copy with bank 1's |
+|      | lost bank bit or a wrong slot,     |          | 4,096 entries lower, PLAIN at 0, and | gate held shut also fails the tall |
+|      | because a missing or wrong entry   |          | the map counters read back as 0. The | stripes without the judgement (run |
+|      | also gives a plain tile.           |          | case generator requires that a lost  | bench_gaps)                        |
+|      |                                    |          | bank, the other slot's map and no    |                                    |
+|      |                                    |          | map each change the expected pixels. |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| B2   | The bench refused ROWS above 256   | high     | The third bench patch raises         | Bench time of the whole run: 39.2  |
+|      | and held at most 32,768 input      |          | ROWS_MAX to 1080, STIM_MAX to        | s for the twelve runs; the product |
+|      | beats, 32,768 luma and 16,384      |          | 99,360, OUT_Y_MAX to 132,480 and     | run in its own extra bench (run    |
+|      | chroma words, with a 250,000-cycle |          | OUT_C_MAX to 33,120. The short-band  | bench_gaps)                        |
+|      | watchdog on the short-band run.    |          | watchdog grows by the tall stripes'  |                                    |
+|      |                                    |          | 602,392 measured cycles and a        |                                    |
+|      |                                    |          | quarter more (1,003,000), and the    |                                    |
+|      |                                    |          | product run's is 910,000 for 726,041 |                                    |
+|      |                                    |          | measured. No check on the design     |                                    |
+|      |                                    |          | changes.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| B3   | A macro model sees neither the     | medium   | The bench drives the package with a  | All twelve runs on the RTL and in  |
+|      | ungated core_clk nor a reset, so   |          | copy of core_clk and a flag once     | gate-level simulation of both      |
+|      | it cannot tell where a cycle ends  |          | reset has acted. Every run checks 26 | netlists from three random starts  |
+|      | or when reset has acted, and       |          | attached models, and the tall        | and from all ones (run bench_gaps) |
+|      | whether every macro was accessed   |          | stripes that all 26 were accessed.   |                                    |
+|      | cannot be judged run by run.       |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| B4   | A planted gate held shut on a luma | medium   | The held-shut fault (luma line       | Faults memory_gate_shut and        |
+|      | or coefficient memory already      |          | buffer 0) is a command fault whose   | memory_gate_open of the whole run; |
+|      | fails on pixels, so it cannot show |          | expected text is the judgement's own | make lp-memory-judgement-check in  |
+|      | that the clock judgement works.    |          | message, and the held-open fault     | CI                                 |
+|      |                                    |          | (seam strip 0) fails only through    |                                    |
+|      |                                    |          | the judgement.                       |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| B5   | Run on 2.1's source, the judging   | low      | On 2.1 the tall and product stripes  | make lp-tall-2.1: both pass, so    |
+|      | models would fail every run, since |          | run with 2.1's models and the pixel  | 2.1 shows no fault there (run      |
+|      | 2.1 clocks all 26 macros in every  |          | checks alone, with only the top-     | bench_gaps)                        |
+|      | cycle, and the third patch ties a  |          | level bench's part of the patch      |                                    |
+|      | scan_en port that 2.1 lacks.       |          | applied.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+

@@ -1338,9 +1338,10 @@ Release 2.2 is release 2.1's function with a clock gate in front of every
 memory, laid out anew on 2.0's outline and pins, so that it drops in for 2.0
 and 2.1 with every mask made again. Its source is 1.0's RTL with
 ``eco/rtl.patch``, ``eco/eco2/rtl.patch`` and then ``eco/lp/rtl.patch``
-applied to a copy. The reference model and the top-level bench are 2.1's, and
-``eco/lp/bench.patch`` only ties the memories' new ``scan_en`` input low in
-three unit benches. The layout has its own settings (``flow/settings_lp.tcl``),
+applied to a copy. The reference model is 2.1's. ``eco/lp/bench.patch`` ties
+the memories' new ``scan_en`` input low in three unit benches and adds the
+tall stripes and the memory clock judgement to the top-level bench (section
+18.5). The layout has its own settings (``flow/settings_lp.tcl``),
 make include (``flow/lp.mk``) and build folder, and is signed off by
 ``signoff/sru_lp.toml``.
 
@@ -1442,3 +1443,31 @@ places them, pin for pin, because the pin placer spreads each group over its
 span in an order that follows the netlist. The spine moves 5.4 um north, so
 that the south strip, which was tightest in 2.0 beside the tile maps, gets the
 rows that the north strip left free.
+
+18.5 Verification
+-----------------
+
+The top-level bench keeps its twelve runs and every check of 2.1's. The third
+bench patch adds two things to it.
+
+A map slot keeps entries 0 to 4095 in its first bank and 4096 on (band 34,
+column 16 on) in its second, so a stripe reaches tile-map banks 1 and 3 only
+with 545 rows or more. The short-band run therefore ends with the tall case,
+after a core reset that empties both slots: two 552-row stripes, the first
+with its map in slot 0 and the second in slot 1. In band 34 every ROI tile
+has class 1 to 3 and lies over a plain tile 4,096 entries lower, so that a
+lost bank, a wrong slot or a missing map changes the pixels, which the case
+generator checks with the model. PLAIN stays 0, and MAP_MISSES and the other
+counters read back 0. The product case, one 1080-row stripe at the register
+defaults with a full map of 1,020 words, takes 11 s and runs beside the twelve
+runs (``+test=product``, an extra bench run of the sign-off configuration and
+``make lp-product``).
+
+The memory models of 2.2's configuration (``tests/models``) behave as 2.1's
+and also count their clock edges into a shared package, which the bench
+drives with a copy of core_clk and a flag set once reset has acted. From that
+flag on, every run holds each of the 26 macros to its enable: its clock rises
+at the end of a core_clk cycle if and only if its ``ce_in`` is high in that
+cycle. Every run checks that 26 models are attached, and the tall stripes
+that all 26 were accessed. The judgement runs on the RTL and in gate-level
+simulation of both netlists.

@@ -54,6 +54,7 @@ low_power                  route        -0.1      -0.1      +3.3    18          
 low_power                  ECO          +0.1      0.0       +4.6    --          0      20,559
 low_power, record run      sign-off     +0.1      0.0       +6.1    --          0      20,278
 release_2_2                sign-off     +0.1      0.0       +6.1    --          0      20,278
+bench_gaps, record run     sign-off     +0.1      0.0       +6.1    --          0      20,278
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -90,7 +91,9 @@ failure was a pending row that it asked to remove.
 
 Run release_2_2 is the release run of release 2.2 on a clean clone of
 b9d0bd4, the record run's layout rebuilt byte for byte. It failed only the
-mutant bar that a release counts.
+mutant bar that a release counts. Run bench_gaps adds the tall stripes and
+the memory clock judgement to the top-level bench, and its record run is the
+whole sign-off run on the same layout with that bench.
 
 Run release_2_0 is the release run of release 2.0 on a clean clone of
 e146bf7, the record run's layout rebuilt byte for byte. The rows of run compact are release 2.0, the derivative on the 70% outline
