@@ -733,3 +733,14 @@ In scan shift the memories are neither clocked nor written, so their contents
 survive a scan load, and a test program that expects a memory to take shifted
 data must write it in capture. The hand-off views have 2.1's abstract outline
 and pins line for line, and new Liberty models, parasitics and netlist.
+
+14.2 Sign-off
+-------------
+
+Release 2.2 is signed off at commit 29545ef: its release run ended in SIGNOFF
+PASS, and the hand-off views of that run are listed in run release_2_2. Its
+top-level testbench takes 552-row stripes through both map slots, so that the
+second bank of each slot (map words 512 on) is written and read, and the
+product's 1080-row stripe with a full map of 1,020 words runs beside it. The
+same stripes pass on 2.1's source, so 2.1 shows no fault there either. They
+were not run on the earlier releases (run bench_gaps).

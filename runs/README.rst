@@ -55,6 +55,7 @@ low_power                  ECO          +0.1      0.0       +4.6    --          
 low_power, record run      sign-off     +0.1      0.0       +6.1    --          0      20,278
 release_2_2                sign-off     +0.1      0.0       +6.1    --          0      20,278
 bench_gaps, record run     sign-off     +0.1      0.0       +6.1    --          0      20,278
+release_2_2, second run    sign-off     +0.1      0.0       +6.1    --          0      20,278
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -89,9 +90,10 @@ row's slack is the route stage's own before the repair stage, and its
 overflow the global route's after the clock tree. The record run's only
 failure was a pending row that it asked to remove.
 
-Run release_2_2 is the release run of release 2.2 on a clean clone of
-b9d0bd4, the record run's layout rebuilt byte for byte. It failed only the
-mutant bar that a release counts. Run bench_gaps adds the tall stripes and
+Run release_2_2 is the release run of release 2.2's first candidate on a
+clean clone of b9d0bd4, the record run's layout rebuilt byte for byte. It
+failed only the mutant bar that a release counts. Its second run, on a clean
+clone of 29545ef with the same layout, passed. Run bench_gaps adds the tall stripes and
 the memory clock judgement to the top-level bench, and its record run is the
 whole sign-off run on the same layout with that bench.
 
