@@ -136,6 +136,12 @@ in ``make signoff`` alone, because it needs 2.0's routed database. On a clean
 clone of commit 810ec03 with an empty build folder and an empty home folder
 ``.ci/run`` passed in 1,062 s (17.7 minutes).
 
+For release 2.2, CI also runs the memory clock judgement with its bad case,
+the product's 1080-row stripe and the tall and product stripes on 2.1's
+source, and the sign-off command's bench now holds the tall stripes. On a
+clean clone of commit 29545ef with an empty build folder and an empty home
+folder ``.ci/run`` passed in 1,200 s (20.0 minutes).
+
 The test target of release 1.1 ran on a clean clone of commit bbeb79d with an
 empty build folder and an empty home folder (``.ci/run``) and passed in 1,678 s
 (28.0 minutes). Besides 1.0's flow and checks it runs the patched unit benches

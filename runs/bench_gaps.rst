@@ -339,6 +339,9 @@ edges one track over the adjusted capacity, all between y = 145.9 and
 168.7 um, none within 2.3 um of the tightest area. The log counts 18 such
 edges with free tracks in all of them. 2.0's report lists 3, at x = 174.4 um.
 
+CI (``.ci/run``) on a clean clone of 29545ef, with the new runs and the
+judgement's bad case, passed in 1,200 s.
+
 8. Not checked
 --------------
 
