@@ -179,6 +179,9 @@ runs on both netlists, from three random starts and from all ones, took 2,379 s
 against 1,928 s before. Coverage is 1,967 of 1,978 lines and 918 of 929
 branches.
 
+CI (``.ci/run``) on a clean clone of 29545ef, with the new runs and the
+judgement's bad case, passed in 1,200 s.
+
 7. Review of b9d0bd4
 --------------------
 
@@ -338,9 +341,6 @@ and 2.0's in the south strip. ``congestion.rpt`` lists 17 horizontal gcell
 edges one track over the adjusted capacity, all between y = 145.9 and
 168.7 um, none within 2.3 um of the tightest area. The log counts 18 such
 edges with free tracks in all of them. 2.0's report lists 3, at x = 174.4 um.
-
-CI (``.ci/run``) on a clean clone of 29545ef, with the new runs and the
-judgement's bad case, passed in 1,200 s.
 
 8. Not checked
 --------------
