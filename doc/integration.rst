@@ -195,14 +195,11 @@ specifies it, and what the SoC must do about it, are given in the next table.
 |            | packets are dropped until one with start of    | again.                                   |
 |            | stripe.                                        |                                          |
 +------------+------------------------------------------------+------------------------------------------+
-| cfg_rst_n  | The registers return to their reset values,    | The AXI4-Lite master is reset together   |
-|            | with RUN 0. An access in progress gets no      | with the block, or has no access in      |
-|            | response. The stripe in progress runs to its   | progress. The CPU loads CTRL, ROWS and   |
-|            | end. An ISP port that was open for the next    | the taps again, and the ISP offers no    |
-|            | stripe stays open, and a start-of-stripe       | new stripe until they are loaded.        |
-|            | packet still starts that stripe, with ROWS and |                                          |
-|            | the taps at their reset values unless they     |                                          |
-|            | have been loaded again.                        |                                          |
+| cfg_rst_n  | The registers return to their reset values.    | The AXI4-Lite master is reset together   |
+|            | An access in progress gets no response. The    | with the block, or has no access in      |
+|            | stripe in progress runs to its end. RUN        | progress. The CPU loads CTRL, ROWS and   |
+|            | returns to 0, which closes an open ISP port    | the taps again, and the ISP offers no    |
+|            | (*Psephite-SRU Interface*, section 9.5).       | new stripe until they are loaded.        |
 +------------+------------------------------------------------+------------------------------------------+
 | npu_rst_n  | The map being filled is dropped and counted in | The NPU starts again with a header.      |
 |            | MAP_SHORT. Complete maps stay, and data words  |                                          |
@@ -410,8 +407,9 @@ returns RUN to 0 and closes the port in the same way. COEF_COMMIT and
 COEF_READ are accepted while RUN is 0, no stripe is in progress and the core
 is out of reset, also when the ISP already offers the next stripe and
 STATUS.IDLE reads 0. *Psephite-SRU Interface* gives the edges (sections 4.2
-and 7.4) and what 1.0 did (section 11). Software written for 1.0 that waited
-for IDLE before a load keeps working, because IDLE keeps its meaning.
+and 7.4) and what 1.0 did (section 11). Software written for 1.0 must clear RUN
+before a load and poll BUSY, not IDLE (section 10.2), because IDLE stays 0
+while a start-of-stripe packet waits at the closed port.
 
 10.2 Loading coefficients between stripes
 -----------------------------------------
@@ -629,12 +627,12 @@ next stripe (interface section 10.2). PLAIN changes one core_clk edge after
 A plain tile takes a lane 512 core_clk cycles and an ROI tile twice that, and
 two lanes share the tiles. With a share r of ROI tiles, a stripe is therefore
 processed at 2 x 1,024 / (512 x (1 + r)) luma output pixels a cycle, which is
-2.857 at r = 0.4 against the 2.85 that eight 4K30 channels need. At r = 0.7
-it falls to 2.353, and the block falls behind. The driver keeps the share of
-tiles that stay ROI at 0.4 or less by setting PLAIN for the classes that
-matter least, since the share after PLAIN is r times the part of the ROI
-tiles whose class is not plain. The bench measures both cases on a workload
-with about 70% ROI tiles, as the next table gives.
+2.857 at r = 0.4 against the target of 2.85. At r = 0.7 it falls to 2.353,
+below the target. The driver keeps the share of tiles that stay ROI at 0.4 or
+less by setting PLAIN for the classes that matter least, since the share after
+PLAIN is r times the part of the ROI tiles whose class is not plain. The bench
+measures both cases on a workload with about 70% ROI tiles, as the next table
+gives.
 
 ==========================================  ===========  ==========================
 Workload (bench run basic)                  Figure       Luma pixels a cycle
@@ -652,37 +650,12 @@ sign-off run of run eco2, under the names ``bench_luma_px_per_cycle``,
 13.3 ROWS between a map header and its stripes
 ----------------------------------------------
 
-The tile map sizes a map when it decodes the map's header, a few core_clk
-cycles after the link takes it. The completion count of 15*TR data words and
-the band bound of the map's slot come from ROWS as it stood then, and stay
-with the map. Entries are stored and read by raster index 120b + 30*stripe +
-c, which does not depend on ROWS, so an entry is never applied to another
-tile. A read of a band at or past the map's band bound returns (0, 0), a plain
-tile. A ROWS change between a header and the stripes that use its map
-therefore ends as the next table shows, where TRh is the tile-row count at the
-header and TRs the count that the stripes took.
-
-=========================  ================================  ======================================
-Case                       Map                               Counters and output
-=========================  ================================  ======================================
-TRs > TRh, NPU sends       complete after 15*TRh words, the  MAP_EXTRA counts each later word.
-15*TRs words               rest dropped                      Bands TRh and later are plain.
-TRs > TRh, NPU sends       complete after its last word      none. Bands TRh and later are plain.
-15*TRh words
-TRs < TRh, NPU sends       never complete, cut short by the  MAP_MISSES counts each of the frame's
-15*TRs words               next header                       stripes, MAP_SHORT the cut map. The
-                                                             whole frame is plain.
-TRs < TRh, NPU sends       complete after its last word      none. The output is correct.
-15*TRh words
-=========================  ================================  ======================================
-
-The table follows from the RTL of the tile map, the receivers and the
-scheduler. The two cases in which the NPU sends 15*TRs words were run on a
-reduced copy of the tile map's unit bench, which was not kept. The driver
-writes ROWS after the first beat of the last stripe at the old height has
-been taken, and the NPU holds the header of the first map at the new height
-until ``axil_bvalid`` of that write has risen. A map whose header was taken
-before the write is sent again after it.
+The outcome of a ROWS change between a map header and the stripes that use its
+map is given in *Psephite-SRU Interface*, section 5.2. The driver writes ROWS
+after the first beat of the last stripe at the old height has been taken, and
+the NPU holds the header of the first map at the new height until
+``axil_bvalid`` of that write has risen. A map whose header was taken before
+the write is sent again after it.
 
 13.4 Layout and views
 ---------------------

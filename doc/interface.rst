@@ -194,9 +194,10 @@ and the receiver has been empty for a cycle. After a write that sets RUN, whose
 ``axil_bvalid`` rises at core_clk edge 0, ``isp_tready`` can therefore rise at
 edge 1 and the first beat can be taken at edge 2. While the port is closed, a
 start-of-stripe packet waits with ``isp_tready`` low. A packet without start of
-stripe needs no RUN, and the port opens for it so that it can be dropped
-(section 4.3). Inside a stripe RUN has no effect, and a stripe in progress runs
-to its end when RUN is cleared.
+stripe needs no RUN, and the port opens for it, also before the previous
+stripe's end-of-stripe beat, so that it can be dropped (section 4.3). Inside a
+stripe RUN has no effect, and a stripe in progress runs to its end when RUN is
+cleared.
 
 With RUN at 0 no stripe starts. RUN reaches the core_clk logic without a
 synchronizer, and a port that is open between stripes and has taken no beat
@@ -221,8 +222,9 @@ edge 2 or later                not taken. ``isp_tready`` is low from edge 1
 
 The block keeps its framing through errors on the stream, as the next table
 shows. A stripe with a row error still ends with its end-of-stripe beat and
-sends every output pixel once, but the pixel values of the affected band are
-not specified.
+sends every output pixel once, but the pixel values of the band that holds the
+row, in every plane, and those of the pixels of the bands next to it that
+depend on the row (section 8), are not specified.
 
 +------------------------------+----------------------------------------------------+---------------+
 | Case                         | Outcome                                            | Counter       |
@@ -240,6 +242,8 @@ not specified.
 | stripe after a reset or      | counts once.                                       |               |
 | after a complete stripe      |                                                    |               |
 +------------------------------+----------------------------------------------------+---------------+
+
+A dropped packet counts only in ORDER_ERRORS, whatever its length.
 
 5. NPU map link
 ===============
@@ -274,9 +278,10 @@ tile raster order. With TR = ceil(ROWS/16) tile rows and 120 tile columns,
 entry e = 120r + t belongs to tile row r and frame tile column t, and stripe s
 covers t = 30s to 30s+29. Data word n after the header holds entries 8n to
 8n+7. A map is complete after 15*TR data words (1,020 words for 1080 rows). TR
-is taken from the ROWS register when the core takes the header, and the result
-of changing ROWS between a header and the last stripe that uses its map is not
-specified.
+is taken from the ROWS register when the core takes the header. If ROWS
+changes before the last stripe that uses the map, TR stays with the map as its
+header set it: the map completes after 15*TR data words, and a band at or past
+TR reads (0, 0).
 
 5.3 Map life
 ------------
@@ -408,9 +413,12 @@ addresses, with a 12-bit address. Accesses follow these rules:
 The responses are OKAY (2'b00) and SLVERR (2'b10). A write changes its
 register at the cfg_clk edge at which ``axil_bvalid`` rises, and a read
 returns the value that the register holds in the cycle before
-``axil_rvalid`` rises. The valid of each response rises at the cfg_clk edge
+``axil_rvalid`` rises (for a core-side register, the core_clk cycle before
+that edge). The valid of each response rises at the cfg_clk edge
 given in the next table, counted from the handshake named. The last row gives
 the first edge at which the next request on the same channel can be taken.
+Outside reset the readies are high again from the B or R handshake, so a
+request offered then is taken at that edge.
 
 =============================================  =================================  ====
 Event                                          Counted from                       Edge
@@ -520,7 +528,7 @@ MAP_MISSES    stripes run as plain tiles for lack of a complete map
 MAP_SHORT     maps cut short by a header or by an npu reset
 MAP_DROPPED   maps dropped at their header, overwritten, or released unused
 MAP_EXTRA     data words taken after a complete map
-ROW_ERRORS    packets of the wrong length
+ROW_ERRORS    packets of the wrong length that are not dropped
 ORDER_ERRORS  packets dropped for their order
 STRIPES_DONE  stripes whose end-of-stripe beat was taken
 ============  ================================================================
@@ -543,14 +551,14 @@ Bits               Field
 
 The CPU stages a word in COEF_DATA0 to COEF_DATA7, sets COEF_ADDR, and writes
 any value to COEF_COMMIT. The commit is accepted only while CTRL.RUN is 0, no
-stripe is in progress and the core is out of reset, as checked once both the AW
-and the W handshake have been taken. The staged word is then written at
-COEF_ADDR into the store of every lane in one core_clk cycle, and the write gets
-OKAY. At any other time the commit gets SLVERR and nothing changes. A write of
-any value to COEF_READ, under the same conditions, copies the word at COEF_ADDR
-of lane 0 into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold it.
-Section 7.1 gives the response times of both, and section 10.5 a reset during
-either.
+stripe is in progress and the core is out of reset, as checked at the cfg_clk
+edge after the later of the AW and W handshakes. The staged word is then written
+at COEF_ADDR into the store of every lane in one core_clk cycle, and the write
+gets OKAY. At any other time the commit gets SLVERR and nothing changes. A write
+of any value to COEF_READ, under the same conditions, copies the word at
+COEF_ADDR of lane 0 into COEF_DATA0 to COEF_DATA7 and gets OKAY once they hold
+it. Section 7.1 gives the response times of both, and section 10.5 a reset
+during either.
 
 A stripe is in progress from the core_clk edge at which its start-of-stripe beat
 is taken until its end-of-stripe beat is taken at the output port. The check
