@@ -150,47 +150,64 @@ equiv-compact: $(ECO1_EQUIV_DIR)/reference.v $(COMPACT_EQUIV_DIR)/netlist.v $(EC
 	grep -o "Verdict: EQUIVALENT (exit 0)" $(COMPACT_EQUIV_DIR)/proof/out/eqcheck.txt
 
 # -----------------------------------------------------------------------------
-# Release 2.2: the low-power base's netlist against the thrice-patched source
+# Releases 2.2 and 2.3: each final netlist against its patched source
 # -----------------------------------------------------------------------------
-LP_EQUIV_DIR := $(BUILD)/lp/equiv
-
-.PHONY: equiv-lp equiv-lp-fails
-
-$(LP_EQUIV_DIR)/reference.v: $(LP_SRC)/applied
-	mkdir -p $(@D)
-	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  --remove-port scan_out --findings $(LP_EQUIV_DIR)/reference.findings -o $@ $(LP_RTL) \
-	  > $(LP_EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(LP_EQUIV_DIR)/reference.log; exit 1; }
-
-$(LP_EQUIV_DIR)/netlist.v: $(LP_FINAL)/$(TOP).odb tools/equiv_netlist.py
-	mkdir -p $(@D)
-	printf 'write_verilog %s\n' $(LP_EQUIV_DIR)/layout.v | $(LAYOUT) -db $< /dev/stdin \
-	  > $(LP_EQUIV_DIR)/layout.log 2>&1 || { tail -5 $(LP_EQUIV_DIR)/layout.log; exit 1; }
-	python3 tools/equiv_netlist.py $(LP_EQUIV_DIR)/layout.v $@ --remove-port scan_out
-
-# $(call equiv_lp_job,FOLDER,NETLIST)
-define equiv_lp_job
+# $(call equiv_relayout_job,FOLDER,NETLIST,RELEASE_FOLDER)
+define equiv_relayout_job
 	rm -rf $(1)
 	mkdir -p $(1)/in $(1)/out
-	cp $(LP_EQUIV_DIR)/reference.v $(LP_EQUIV_DIR)/reference.v.boxes $(1)/in/
+	cp $(3)/equiv/reference.v $(3)/equiv/reference.v.boxes $(1)/in/
 	cp $(2) $(1)/in/netlist.v
-	cp -r $(LP)/synth/hints $(1)/in/hints
+	cp -r $(3)/synth/hints $(1)/in/hints
 	sed -e 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(1)/job.yaml
 endef
 
-LP_EQUIV_INPUTS := $(LP_EQUIV_DIR)/reference.v $(LP_EQUIV_DIR)/netlist.v $(LP)/synth/$(TOP).v tools/equiv.yaml
-
-equiv-lp: $(LP_EQUIV_INPUTS)
-	$(call equiv_lp_job,$(LP_EQUIV_DIR)/proof,$(LP_EQUIV_DIR)/netlist.v)
-	cd "$$(realpath $(LP_EQUIV_DIR)/proof)" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
+# $(call equiv_proves,FOLDER)
+define equiv_proves
+	cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1 \
 	  || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
-	grep -o "Verdict: EQUIVALENT (exit 0)" $(LP_EQUIV_DIR)/proof/out/eqcheck.txt
+	grep -o "Verdict: EQUIVALENT (exit 0)" $(1)/out/eqcheck.txt
+endef
+
+# $(call equiv_rejects,FOLDER)
+define equiv_rejects
+	cd "$$(realpath $(1))" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
+	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
+	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/out/eqcheck.txt
+endef
+
+# Targets of one release of flow/lp.mk's template, with the same prefixes:
+# $(eval $(call equiv_relayout,TARGET_PREFIX,VARIABLE_PREFIX))
+define equiv_relayout
+$(2)_EQUIV_DIR := $$($(2))/equiv
+
+.PHONY: equiv-$(1) equiv-$(1)-fails
+
+$$($(2)_EQUIV_DIR)/reference.v: $$($(2)_SRC)/applied
+	mkdir -p $$(@D)
+	$$(REFERENCE) --top $$(TOP) -G LANES=$$(LANES) $$(addprefix --lib ,$$(EQUIV_LIBS)) \
+	  --remove-port scan_out --findings $$($(2)_EQUIV_DIR)/reference.findings -o $$@ $$($(2)_RTL) \
+	  > $$($(2)_EQUIV_DIR)/reference.log 2>&1 || { tail -5 $$($(2)_EQUIV_DIR)/reference.log; exit 1; }
+
+$$($(2)_EQUIV_DIR)/netlist.v: $$($(2)_FINAL)/$$(TOP).odb tools/equiv_netlist.py
+	mkdir -p $$(@D)
+	printf 'write_verilog %s\n' $$($(2)_EQUIV_DIR)/layout.v | $$(LAYOUT) -db $$< /dev/stdin \
+	  > $$($(2)_EQUIV_DIR)/layout.log 2>&1 || { tail -5 $$($(2)_EQUIV_DIR)/layout.log; exit 1; }
+	python3 tools/equiv_netlist.py $$($(2)_EQUIV_DIR)/layout.v $$@ --remove-port scan_out
+
+$(2)_EQUIV_INPUTS := $$($(2)_EQUIV_DIR)/reference.v $$($(2)_EQUIV_DIR)/netlist.v $$($(2))/synth/$$(TOP).v tools/equiv.yaml
+
+equiv-$(1): $$($(2)_EQUIV_INPUTS)
+	$$(call equiv_relayout_job,$$($(2)_EQUIV_DIR)/proof,$$($(2)_EQUIV_DIR)/netlist.v,$$($(2)))
+	$$(call equiv_proves,$$($(2)_EQUIV_DIR)/proof)
 
 # The final netlist with one gate changed must be rejected.
-equiv-lp-fails: $(LP_EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
-	python3 tests/cases/equivalence/make_netlist.py $(LP_EQUIV_DIR)/netlist.v $(LP_EQUIV_DIR)/mutant.v
-	$(call equiv_lp_job,$(LP_EQUIV_DIR)/mutant,$(LP_EQUIV_DIR)/mutant.v)
-	cd "$$(realpath $(LP_EQUIV_DIR)/mutant)" || exit 2; $(EQUIV) --config job.yaml > out/eqcheck.txt 2>&1; \
-	  test $$? -eq 1 || { grep -v "at work" out/eqcheck.txt | tail -8; exit 1; }
-	grep -o "Verdict: NOT-EQUIVALENT (exit 1)" $(LP_EQUIV_DIR)/mutant/out/eqcheck.txt
+equiv-$(1)-fails: $$($(2)_EQUIV_INPUTS) tests/cases/equivalence/make_netlist.py
+	python3 tests/cases/equivalence/make_netlist.py $$($(2)_EQUIV_DIR)/netlist.v $$($(2)_EQUIV_DIR)/mutant.v
+	$$(call equiv_relayout_job,$$($(2)_EQUIV_DIR)/mutant,$$($(2)_EQUIV_DIR)/mutant.v,$$($(2)))
+	$$(call equiv_rejects,$$($(2)_EQUIV_DIR)/mutant)
+endef
+
+$(eval $(call equiv_relayout,lp,LP))
+$(eval $(call equiv_relayout,overlap,OVERLAP))
