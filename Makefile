@@ -27,14 +27,17 @@ test: model-test unit bench bench-random place check check-fails early eco check
       equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early \
       eco2-unit eco2-bench-check eco2-bench-old eco2-spares-fails-placed eco2-xor-fails \
       lp-unit lp-bench-check lp-memory-judgement-check lp-product lp-tall-2.1 lp-check lp-spares lp-early lp-memory-clocks-placed \
-      lp-memory-clocks-fails-placed
+      lp-memory-clocks-fails-placed \
+      overlap-unit overlap-bench-check overlap-memory-judgement-check overlap-product overlap-before overlap-check \
+      overlap-spares overlap-early overlap-memory-clocks-placed overlap-memory-clocks-fails-placed
 
-# Everything from a clean checkout to the whole sign-off run of release 2.2,
-# the low-power base, with releases 1.0, 1.1, 2.0 and 2.1 rebuilt on the way.
-# SIGNOFF_ARGS can add --record or --release.
+# Everything from a clean checkout to the whole sign-off run of release 2.3,
+# with releases 1.0, 1.1, 2.0, 2.1 and 2.2 rebuilt on the way. SIGNOFF_ARGS
+# can add --record or --release.
 signoff: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
-         eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails lp-check-final equiv-lp equiv-lp-fails
-	signoff run signoff/sru_lp.toml $(SIGNOFF_ARGS)
+         eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails lp-check-final equiv-lp equiv-lp-fails \
+         overlap-check-final equiv-overlap equiv-overlap-fails
+	signoff run signoff/sru_overlap.toml $(SIGNOFF_ARGS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -173,7 +176,7 @@ include flow/compact.mk
 # Release 2.1, CTRL.PLAIN as a metal-only change on 2.0's database
 include flow/eco2.mk
 
-# Release 2.2, the low-power base laid out anew on 2.0's outline
+# Releases 2.2, the low-power base, and 2.3, each laid out anew on 2.0's outline
 include flow/lp.mk
 
 # Equivalence of the last netlist with the source, after the stages it reads

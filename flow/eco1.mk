@@ -88,22 +88,27 @@ GDS_RELEASES   = 1.0:$(FINAL)/$(TOP).def:$(BUILD)/gds/$(TOP).gds \
                  1.1:$(ECO1_FINAL)/$(TOP).def:$(ECO1)/gds/$(TOP).gds
 GDS_REPEATED   = $(GDS_RELEASES) 2.0:$(BUILD)/compact/eco/$(TOP).def:$(BUILD)/compact/gds/$(TOP).gds \
                  2.1:$(BUILD)/eco2/final/$(TOP).def:$(BUILD)/eco2/gds/$(TOP).gds \
-                 2.2:$(BUILD)/lp/final/$(TOP).def:$(BUILD)/lp/gds/$(TOP).gds
+                 2.2:$(BUILD)/lp/final/$(TOP).def:$(BUILD)/lp/gds/$(TOP).gds \
+                 2.3:$(BUILD)/overlap/final/$(TOP).def:$(BUILD)/overlap/gds/$(TOP).gds
+
+# Three merges at a time, to stay within four cores
+GDS_REPEAT_JOBS ?= 3
 
 .PHONY: gds-repeat gds-xor
 
 gds-repeat: $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(BUILD)/eco2/gds/$(TOP).gds \
-            $(BUILD)/lp/gds/$(TOP).gds
+            $(BUILD)/lp/gds/$(TOP).gds $(BUILD)/overlap/gds/$(TOP).gds
 	rm -rf $(GDS_REPEAT)
 	mkdir -p $(GDS_REPEAT)
-	for release in $(GDS_REPEATED); do \
+	started=0; for release in $(GDS_REPEATED); do \
 	  set -- $$(echo $$release | tr : ' '); \
 	  ( $(call gds_merge,$$2,$(GDS_REPEAT)/$(TOP)_$$1.gds) > $(GDS_REPEAT)/$$1.log 2>&1 \
 	    && cmp $$3 $(GDS_REPEAT)/$(TOP)_$$1.gds && echo "release $$1: same bytes" \
 	    || echo "release $$1: FAIL" ) & \
+	  started=$$((started + 1)); test $$((started % $(GDS_REPEAT_JOBS))) -ne 0 || wait; \
 	done; wait
 	sha256sum $(BUILD)/gds/$(TOP).gds $(ECO1)/gds/$(TOP).gds $(BUILD)/compact/gds/$(TOP).gds $(BUILD)/eco2/gds/$(TOP).gds \
-	  $(BUILD)/lp/gds/$(TOP).gds \
+	  $(BUILD)/lp/gds/$(TOP).gds $(BUILD)/overlap/gds/$(TOP).gds \
 	  $(GDS_REPEAT)/*.gds \
 	  | tee $(GDS_REPEAT)/sha256.txt
 	for release in $(GDS_REPEATED); do \

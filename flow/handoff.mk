@@ -1,20 +1,22 @@
 # =============================================================================
 # handoff.mk : views of the routed block for chip integration
 # =============================================================================
-# Release 2.2 by default, the low-power base, from its final database and its
-# sign-off run. Release 2.1's views come with HANDOFF_RELEASE=2.1
-# HANDOFF_STAGE=eco2/final HANDOFF_GDS=build/eco2/gds/sru_top.gds
-# SIGNOFF_RUN=build/signoff/sru_eco2, release 2.0's with HANDOFF_RELEASE=2.0
-# HANDOFF_STAGE=compact/eco HANDOFF_GDS=build/compact/gds/sru_top.gds
-# SIGNOFF_RUN=build/signoff/sru_compact, release 1.1.1's with HANDOFF_RELEASE=1.1.1
-# HANDOFF_STAGE=eco1/final HANDOFF_GDS=build/eco1/gds/sru_top.gds
-# SIGNOFF_RUN=build/signoff/sru_eco1, and 1.0's with HANDOFF_RELEASE=1.0
-# HANDOFF_STAGE=eco HANDOFF_GDS=build/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru.
+# Release 2.3 by default, from its final database and its sign-off run.
+# Release 2.2's views come with HANDOFF_RELEASE=2.2 HANDOFF_STAGE=lp/final
+# HANDOFF_GDS=build/lp/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru_lp,
+# release 2.1's with HANDOFF_RELEASE=2.1 HANDOFF_STAGE=eco2/final
+# HANDOFF_GDS=build/eco2/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru_eco2,
+# release 2.0's with HANDOFF_RELEASE=2.0 HANDOFF_STAGE=compact/eco
+# HANDOFF_GDS=build/compact/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru_compact,
+# release 1.1.1's with HANDOFF_RELEASE=1.1.1 HANDOFF_STAGE=eco1/final
+# HANDOFF_GDS=build/eco1/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru_eco1,
+# and 1.0's with HANDOFF_RELEASE=1.0 HANDOFF_STAGE=eco
+# HANDOFF_GDS=build/gds/sru_top.gds SIGNOFF_RUN=build/signoff/sru.
 HANDOFF          = $(BUILD)/handoff
-HANDOFF_RELEASE ?= 2.2
-HANDOFF_STAGE   ?= lp/final
-HANDOFF_GDS     ?= $(BUILD)/lp/gds/$(TOP).gds
-SIGNOFF_RUN     ?= $(BUILD)/signoff/sru_lp
+HANDOFF_RELEASE ?= 2.3
+HANDOFF_STAGE   ?= overlap/final
+HANDOFF_GDS     ?= $(BUILD)/overlap/gds/$(TOP).gds
+SIGNOFF_RUN     ?= $(BUILD)/signoff/sru_overlap
 HANDOFF_DB       = $(BUILD)/$(HANDOFF_STAGE)/$(TOP)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
