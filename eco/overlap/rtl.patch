@@ -1,6 +1,6 @@
 diff -ru ua/rtl/isp_rx.sv ub/rtl/isp_rx.sv
 --- ua/rtl/isp_rx.sv	2026-12-25 08:34:45.010929213 +0000
-+++ ub/rtl/isp_rx.sv	2026-12-25 08:35:05.160152408 +0000
++++ ub/rtl/isp_rx.sv	2026-12-25 08:50:54.074952554 +0000
 @@ -26,6 +26,7 @@
    output logic [10:0]   stripe_rows,
    input  logic [6:0]    bands_done,
@@ -9,26 +9,10 @@ diff -ru ua/rtl/isp_rx.sv ub/rtl/isp_rx.sv
    output logic          waiting,
    output logic          active,
    output logic          row_error,
-@@ -169,7 +170,7 @@
+@@ -167,9 +168,19 @@
+   logic          ready_next;
+   logic [11:0]   luma_limit;
    logic [10:0]   chroma_limit;
- 
-   assign drained       = ~main_valid & ~skid_valid;
--  assign start_allowed = run & ~stripe_busy;
-+  assign start_allowed = run & ~stripe_pending & (~stripe_busy | first_room);
- 
-   // A start-of-stripe beat is only known once it is shown, so outside a stripe
-   // the port opens either when a new stripe may start or when the waiting
-@@ -231,6 +232,65 @@
-     peek_start <= isp_tuser[0];
-   end
- 
-+  // --------------------------------------------------------------------------
-+  // Ring places of a stripe that follows a running one
-+  // --------------------------------------------------------------------------
-+  // Rows of the next stripe start again at ring place 0 while the running
-+  // stripe's last bands still read the ring. Each place is measured by the
-+  // running stripe's row that it holds, plus the ring size, so that it is
-+  // free exactly when that sum is within the running stripe's ring limit.
 +  logic [10:0]   luma_first;
 +  logic [9:0]    chroma_first;
 +  logic [11:0]   luma_place;
@@ -39,11 +23,29 @@ diff -ru ua/rtl/isp_rx.sv ub/rtl/isp_rx.sv
 +  logic          behind;
 +  logic          behind_q;
 +  logic          stripe_take;
-+
+ 
+   assign drained       = ~main_valid & ~skid_valid;
+-  assign start_allowed = run & ~stripe_busy;
++  assign start_allowed = run & ~stripe_pending & (~stripe_busy | first_room);
+ 
+   // A start-of-stripe beat is only known once it is shown, so outside a stripe
+   // the port opens either when a new stripe may start or when the waiting
+@@ -231,6 +242,55 @@
+     peek_start <= isp_tuser[0];
+   end
+ 
++  // --------------------------------------------------------------------------
++  // Ring places of a stripe that follows a running one
++  // --------------------------------------------------------------------------
++  // Rows of the next stripe start again at ring place 0 while the running
++  // stripe's last bands still read the ring. Each place is measured by the
++  // running stripe's row that it holds, plus the ring size, so that it is
++  // free exactly when that sum is within the running stripe's ring limit.
 +  assign stripe_take = consume & first_beat & ~in_stripe & main_user[0];
 +
 +  // The ring limit lags a new stripe's first band count by a cycle, so rows
-+  // stay within the first ring turn for one more cycle.
++  // stay within the first ring turn, and the next start waits, for one more
++  // cycle.
 +  assign behind = stripe_pending | behind_q;
 +
 +  always_ff @(posedge clk) begin
@@ -58,7 +60,7 @@ diff -ru ua/rtl/isp_rx.sv ub/rtl/isp_rx.sv
 +      behind_q     <= 1'b0;
 +    end else begin
 +      behind_q   <= stripe_pending;
-+      first_room <= ({1'b0, luma_first} + 12'd40 <= luma_limit);
++      first_room <= ~behind & ({1'b0, luma_first} + 12'd40 <= luma_limit);
 +      if (stripe_take) begin
 +        luma_place   <= {1'b0, luma_first} + 12'd40;
 +        luma_wrap    <= {1'b0, stripe_rows} + 12'd39;
