@@ -44,10 +44,10 @@ LP_GATE_FILES := rtl/clock_gate.sv tb/models/icg_cell.sv
 # =============================================================================
 # $(eval $(call relayout,TARGET_PREFIX,VARIABLE_PREFIX)). The variable prefix
 # names the build folder, and with _PATCHES, _SETTINGS, _CONFIG, _RELEASE,
-# _LEF_BASE and _LEF_FROM it gives the patches in the order applied, the
-# layout settings, the sign-off configuration, the release number that names
-# the abstract, the abstract that it must match and the target that writes
-# that one. All are set before the call. Every other reference in the body is
+# _LEF_BASE, _LEF_FROM and _LAST it gives the patches in the order applied,
+# the layout settings, the sign-off configuration, the release number that
+# names the abstract, the abstract that it must match, the target that writes
+# that one and the last layout stage. All are set before the call. Every other reference in the body is
 # written with $$, so that it expands only once the rules are read, as in a
 # plain makefile, and a command-line override still reaches it.
 define relayout
@@ -177,10 +177,15 @@ $$($(2))/cts/$$(TOP).odb: $$($(2))/place/$$(TOP).odb flow/cts.tcl flow/stitch.tc
 $$($(2))/route/$$(TOP).odb: $$($(2))/cts/$$(TOP).odb flow/route.tcl $$(BACKEND) $$($(2)_SETTINGS) $$(SDC)
 	$$(call relayout_stage,$$($(2)),$$($(2)_SETTINGS),route)
 
-# The repair stage writes its database under eco/, which final/ links to.
-$$($(2)_FINAL)/$$(TOP).odb: $$($(2))/route/$$(TOP).odb flow/eco.tcl $$(BACKEND) $$($(2)_SETTINGS) $$(SDC)
+$$($(2))/eco/$$(TOP).odb: $$($(2))/route/$$(TOP).odb flow/eco.tcl flow/eco_round.tcl $$(BACKEND) $$($(2)_SETTINGS) $$(SDC)
 	$$(call relayout_stage,$$($(2)),$$($(2)_SETTINGS),eco)
-	ln -sfn eco $$($(2)_FINAL)
+
+$$($(2))/touchup/$$(TOP).odb: $$($(2))/eco/$$(TOP).odb flow/touchup.tcl flow/eco_round.tcl $$(BACKEND) $$($(2)_SETTINGS) $$(SDC)
+	$$(call relayout_stage,$$($(2)),$$($(2)_SETTINGS),touchup)
+
+# final/ links to the last stage's folder
+$$($(2)_FINAL)/$$(TOP).odb: $$($(2))/$$($(2)_LAST)/$$(TOP).odb
+	ln -sfn $$($(2)_LAST) $$($(2)_FINAL)
 
 $$($(2))/gds/$$(TOP).gds: $$($(2)_FINAL)/$$(TOP).odb flow/gds.py $$(PLATFORM)
 	mkdir -p $$(@D)
@@ -316,6 +321,7 @@ LP_CONFIG       := signoff/sru_lp.toml
 LP_RELEASE      := 2.2
 LP_LEF_BASE     := $(ECO2)/lef/2.1/$(TOP).lef
 LP_LEF_FROM     := eco2-lef
+LP_LAST         := eco
 
 $(eval $(call relayout,lp,LP))
 
@@ -389,6 +395,7 @@ OVERLAP_CONFIG   := signoff/sru_overlap.toml
 OVERLAP_RELEASE  := 2.3
 OVERLAP_LEF_BASE := $(LP)/lef/2.2/$(TOP).lef
 OVERLAP_LEF_FROM := lp-lef
+OVERLAP_LAST     := touchup
 
 $(eval $(call relayout,overlap,OVERLAP))
 
