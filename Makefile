@@ -23,7 +23,7 @@ all: place check
 # -----------------------------------------------------------------------------
 # Tests run by continuous integration
 # -----------------------------------------------------------------------------
-test: model-test unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
+test: model-test crossing-skew-fails unit bench bench-random place check check-fails early eco check-flow backend-check backend-check-fails \
       equiv equiv-fails eco1-unit eco1-bench compact-check compact-spares compact-spares-fails compact-early \
       eco2-unit eco2-bench-check eco2-bench-old eco2-spares-fails-placed eco2-xor-fails \
       lp-unit lp-bench-check lp-memory-judgement-check lp-product lp-tall-2.1 lp-check lp-spares lp-early lp-memory-clocks-placed \

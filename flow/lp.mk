@@ -436,3 +436,30 @@ signoff-2.1: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final
 signoff-2.2: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final equiv-compact gds-repeat \
              eco2-synth eco2-check-final eco2-spares-fails eco2-lef-fails lp-check-final equiv-lp equiv-lp-fails
 	signoff run signoff/sru_lp.toml $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Crossings between core_clk and cfg_clk, for the record
+# -----------------------------------------------------------------------------
+# Worst setup and hold slack each way at SS and FF on sign-off's parasitics,
+# and the pin skew between the two clocks that those slacks leave
+OVERLAP_CROSSING := $(OVERLAP)/crossing
+SIGNOFF_OVERLAP  ?= $(BUILD)/signoff/sru_overlap
+
+.PHONY: overlap-crossing crossing-skew-fails
+
+overlap-crossing: $(OVERLAP_FINAL)/$(TOP).odb flow/crossing_slack.tcl scripts/crossing_skew.py
+	mkdir -p $(OVERLAP_CROSSING)
+	for corner in SS FF; do \
+	  CROSSING_CORNER=$$corner CROSSING_DIR=$(OVERLAP_CROSSING) CROSSING_STAGE=$(OVERLAP_FINAL) \
+	    SIGNOFF_RUN=$(SIGNOFF_OVERLAP) $(LAYOUT) flow/crossing_slack.tcl \
+	    > $(OVERLAP_CROSSING)/$$corner.log 2>&1 || { tail -5 $(OVERLAP_CROSSING)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/crossing_skew.py --summary SS=$(OVERLAP_CROSSING)/SS.txt FF=$(OVERLAP_CROSSING)/FF.txt \
+	  | tee $(OVERLAP_CROSSING)/skew.txt
+
+# A summary without one of the four slacks must be refused
+crossing-skew-fails: scripts/crossing_skew.py
+	mkdir -p $(OVERLAP)/checks
+	python3 scripts/crossing_skew.py --summary SS=tests/cases/crossing/SS_missing_hold.txt \
+	  > $(OVERLAP)/checks/crossing_skew.log; test $$? -eq 1
+	grep "^crossing_skew: FAIL: .*no slack for cfg_clk core_clk hold" $(OVERLAP)/checks/crossing_skew.log
