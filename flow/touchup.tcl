@@ -4,11 +4,13 @@
 source flow/scenes.tcl
 source flow/vt.tcl
 load_scenes eco
-add_shift_mode
 
 set report_dir $build_dir/touchup
 file mkdir $report_dir
 
+# Shift mode joins before the wires are read, because parasitics read earlier
+# do not reach a scene defined later.
+add_shift_mode
 routing_layers
 extract_wires $report_dir
 report_scenes $report_dir/slack_before.rpt
