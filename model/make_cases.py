@@ -415,16 +415,80 @@ def case_product():
     }
 
 
+# Two back-to-back stripes of one frame at the register defaults, which give
+# the stripe period. The map is complete before the first stripe, and every
+# band of every stripe holds the same ROI columns, so that the lanes'
+# schedule repeats across the stripe change.
+PAIR_ROWS = 1080
+
+
+def column_map(rows, column_roi, classes):
+    """Entries of a frame whose stripes share one pattern of ROI columns."""
+    bands = model.band_count(rows)
+    roi = np.tile(column_roi, (bands, model.FRAME_TILES // model.STRIPE_TILES))
+    return roi | (np.broadcast_to(classes, roi.shape) << 1)
+
+
+def case_workload_pair():
+    rng = np.random.default_rng(1010)
+    rows = PAIR_ROWS
+
+    # The 40% workload: 12 ROI columns of 30 with mixed classes
+    column_roi = np.zeros(model.STRIPE_TILES, dtype=np.int64)
+    column_roi[rng.permutation(model.STRIPE_TILES)[:12]] = 1
+    classes = rng.integers(0, 4, size=(model.band_count(rows), model.FRAME_TILES))
+    words = map_words(0, 0, column_map(rows, column_roi, classes))
+    return {
+        "rows": rows,
+        "taps": model.DEFAULT_TAPS,
+        "coefficients": coefficient_set(rng),
+        "stripes": [(0, 0, number, *stripe_images(rows, rng, (1, 2, 4, 8, 16, 32, 48)))
+                    for number in range(2)],
+        "words": words,
+        "schedule": [len(words)] * 2,
+        "roi_columns": 12,
+    }
+
+
+def case_roi70_pair():
+    rng = np.random.default_rng(1111)
+    rows = PAIR_ROWS
+
+    # As the roi70 case, on 1080 rows: 21 ROI columns of 30, each of
+    # one class in every band, and PLAIN 0xC in both stripes, which sheds
+    # classes 2 and 3 and leaves 11
+    picked = rng.permutation(model.STRIPE_TILES)[:21]
+    column_class = rng.integers(0, 4, size=model.STRIPE_TILES)
+    column_class[picked] = rng.permutation([0] * 6 + [1] * 5 + [2] * 5 + [3] * 5)
+    column_roi = np.zeros(model.STRIPE_TILES, dtype=np.int64)
+    column_roi[picked] = 1
+    classes = np.tile(column_class, model.FRAME_TILES // model.STRIPE_TILES)
+    words = map_words(7, 10, column_map(rows, column_roi, classes))
+    return {
+        "rows": rows,
+        "taps": model.DEFAULT_TAPS,
+        "coefficients": case_basic()["coefficients"],
+        "stripes": [(7, 10, number, *stripe_images(rows, rng, (1, 2, 4, 8, 16, 32, 48)))
+                    for number in range(2)],
+        "words": words,
+        "schedule": [len(words)] * 2,
+        "plain": [0xC, 0xC],
+        "roi_columns": 21,
+    }
+
+
 CASES = {
-    "basic":      case_basic,
-    "seams":      case_seams,
-    "short_band": case_short_band,
-    "maps":       case_maps,
-    "workload":   case_workload,
-    "plain":      case_plain,
-    "roi70":      case_roi70,
-    "tall":       case_tall,
-    "product":    case_product,
+    "basic":         case_basic,
+    "seams":         case_seams,
+    "short_band":    case_short_band,
+    "maps":          case_maps,
+    "workload":      case_workload,
+    "plain":         case_plain,
+    "roi70":         case_roi70,
+    "tall":          case_tall,
+    "product":       case_product,
+    "workload_pair": case_workload_pair,
+    "roi70_pair":    case_roi70_pair,
 }
 
 
@@ -514,6 +578,39 @@ def check_tall_stripe(name, case, tracker, index, entries, luma, cb, cr):
         print(f"{name:<11} stripe {index}: {label} changes {changed} luma pixels")
 
 
+def check_stripe_pair(name, case):
+    """Consecutive stripes of one frame at the register defaults, each with
+    its own pixels, a map complete before the first, and the same ROI
+    columns in every band."""
+    rows = case["rows"]
+    stripes = case["stripes"]
+    words = case["words"]
+    if rows != PAIR_ROWS or tuple(case["taps"]) != model.DEFAULT_TAPS:
+        sys.exit(f"{name}: ROWS {rows} or the taps differ from the register defaults")
+    if len(stripes) != 2:
+        sys.exit(f"{name}: {len(stripes)} stripes, 2 intended")
+    first, second = (stripe[:3] for stripe in stripes)
+    if second[:2] != first[:2] or second[2] != first[2] + 1:
+        sys.exit(f"{name}: stripes {first} and {second} are not consecutive stripes of one frame")
+    if any(np.array_equal(a, b) for a, b in zip(stripes[0][3:], stripes[1][3:])):
+        sys.exit(f"{name}: both stripes carry the same pixels in a plane")
+    if len(words) != 1 + model.WORDS_PER_BAND * model.band_count(rows) or case["schedule"] != [len(words)] * 2:
+        sys.exit(f"{name}: the map of {len(words)} words is not complete before the first stripe")
+
+    tracker = model.MapTracker(rows)
+    for word in words:
+        tracker.word(word)
+    for stream, frame, number, *_ in stripes:
+        entries = tracker.stripe_start(stream, frame, number)
+        if entries is None:
+            sys.exit(f"{name}: stripe {number} finds no map")
+        roi = (entries & 1) == 1
+        columns = roi.any(axis=0)
+        if (roi != columns).any() or int(columns.sum()) != case["roi_columns"]:
+            sys.exit(f"{name}: stripe {number} has ROI columns that change between bands"
+                     f" or {int(columns.sum())} of them, {case['roi_columns']} intended")
+
+
 def write_case(name, case, folder):
     rows = case["rows"]
     words = case["words"]
@@ -524,6 +621,9 @@ def write_case(name, case, folder):
         raise ValueError(f"{name}: bad map schedule")
     if len(plain) != len(stripes):
         raise ValueError(f"{name}: {len(plain)} PLAIN values for {len(stripes)} stripes")
+
+    if "roi_columns" in case:
+        check_stripe_pair(name, case)
 
     tracker = model.MapTracker(rows)
     sent = 0
@@ -584,10 +684,12 @@ def write_case(name, case, folder):
     print(f"{name:<11} ROWS {rows:4}  stripes {len(stripes)}  ROI tiles {roi_tiles:4}"
           f"  {counters}  {size / 1024:7.1f} KiB")
 
-    # Every bucket and class must reach the learned filter.
-    if len(buckets) != 16 or len(classes) != 4:
+    # Every bucket and every class that PLAIN keeps in some stripe must
+    # reach the learned filter.
+    kept = {c for c in range(4) if any(not (shed >> c) & 1 for shed in plain)}
+    if len(buckets) != 16 or classes != kept:
         sys.exit(f"{name}: ROI tiles miss buckets {sorted(set(range(16)) - buckets)}"
-                 f" or classes {sorted(set(range(4)) - classes)}")
+                 f" or classes {sorted(kept - classes)}")
     return size
 
 

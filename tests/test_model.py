@@ -310,3 +310,54 @@ def test_tall_check_rejects_a_map_blind_to_the_bank():
     tracker.in_use = 0
     with pytest.raises(SystemExit, match="lost bank"):
         make_cases.check_tall_stripe("tall", case, tracker, 0, entries, luma, cb, cr)
+
+
+# ==============================================================================
+# Back-to-back stripe cases
+# ==============================================================================
+
+@pytest.fixture(scope="module")
+def workload_pair():
+    return make_cases.case_workload_pair()
+
+
+def pair_entries(case):
+    tracker = model.MapTracker(case["rows"])
+    for word in case["words"]:
+        tracker.word(word)
+    return [tracker.stripe_start(*stripe[:3]) for stripe in case["stripes"]]
+
+
+def test_workload_pair_has_12_roi_columns_of_every_class(workload_pair):
+    make_cases.check_stripe_pair("workload_pair", workload_pair)
+    for entries in pair_entries(workload_pair):
+        assert entries.shape == (68, 30)
+        assert ((entries & 1).sum(axis=1) == 12).all()
+        assert set(((entries[(entries & 1) == 1] >> 1) & 3).tolist()) == {0, 1, 2, 3}
+
+
+def test_roi70_pair_keeps_11_roi_columns_with_plain():
+    case = make_cases.case_roi70_pair()
+    make_cases.check_stripe_pair("roi70_pair", case)
+    assert case["plain"] == [0xC, 0xC]
+    for entries in pair_entries(case):
+        assert ((entries & 1).sum(axis=1) == 21).all()
+        assert ((model.apply_plain(entries, 0xC) & 1).sum(axis=1) == 11).all()
+
+
+def test_pair_check_rejects_a_band_with_another_roi_column(workload_pair):
+    words = list(workload_pair["words"])
+
+    # First plain tile of stripe 0 in band 5 made an ROI tile
+    row = [(words[1 + e // 8] >> (4 * (e % 8))) & 1 for e in range(600, 630)]
+    entry = 600 + row.index(0)
+    words[1 + entry // 8] |= 1 << (4 * (entry % 8))
+    with pytest.raises(SystemExit, match="ROI columns that change between bands"):
+        make_cases.check_stripe_pair("workload_pair", {**workload_pair, "words": words})
+
+
+def test_pair_check_rejects_a_repeated_stripe(workload_pair):
+    first, second = workload_pair["stripes"]
+    stripes = [first, (*second[:3], *first[3:])]
+    with pytest.raises(SystemExit, match="same pixels"):
+        make_cases.check_stripe_pair("workload_pair", {**workload_pair, "stripes": stripes})
