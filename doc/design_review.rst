@@ -321,8 +321,8 @@ gives each fault with its fix and what covers it.
 |      | turned a specified OKAY into       |          |                                      |                                    |
 |      | SLVERR.                            |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
-| E3   | A ROWS change between a map header | low      | No logic change. The integration     | Integration notes, section 13      |
-|      | and its stripes is not specified.  |          | notes state from the RTL what such a |                                    |
+| E3   | A ROWS change between a map header | low      | No logic change. The interface       | Interface, section 5.2;            |
+|      | and its stripes is not specified.  |          | states from the RTL what such a      | integration notes, section 13.3    |
 |      |                                    |          | change does, and the driver changes  |                                    |
 |      |                                    |          | ROWS before the NPU's next header.   |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+

@@ -139,7 +139,14 @@ $(1)-product: $$($(2)_SRC)/applied
 # -----------------------------------------------------------------------------
 $(1)-synth: $$($(2))/synth/$$(TOP).v
 
-$$($(2))/synth/$$(TOP).v: $$($(2)_SRC)/applied tools/synth.tcl $$(SDC) $$(PLATFORM)
+# Synthesis reads only the RTL, so it follows the RTL's content: a bench
+# patch that changes alone leaves the checksum file, and the layout, as they
+# are.
+$$($(2))/rtl.sum: $$($(2)_SRC)/applied
+	cd $$($(2)_SRC) && sha256sum $$(RTL) > ../rtl.sum.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$($(2))/synth/$$(TOP).v: $$($(2))/rtl.sum tools/synth.tcl $$(SDC) $$(PLATFORM)
 	mkdir -p $$($(2))/synth
 	printf '%s\n' $$($(2)_RTL) > $$($(2))/synth/files.f
 	$$(SYNTHESIS) $$($(2))/synth/files.f $$(LANES) $$@ $$($(2))/synth/reports \
