@@ -130,3 +130,22 @@ name    = "memory_gate_shut"
 build   = "patch -p1 -d build/overlap/src < tests/cases/faults/memory_gate_shut.patch"
 command = "make overlap-memory-judgement"
 says    = "memory clock and ce_in disagree"
+
+# The next stripe's rows must wait for their line-buffer places: a receiver
+# that ignores the running stripe's bands overwrites rows still read
+[[fault]]
+name  = "overlap_ring"
+build = "patch -p1 -d build/overlap/src < tests/cases/faults/overlap_ring.patch"
+fails = "bench:run/test=workload"
+
+# A queued stripe keeps the taps and PLAIN of its first beat (interface 10.2)
+[[fault]]
+name  = "queued_taps"
+build = "patch -p1 -d build/overlap/src < tests/cases/faults/queued_taps.patch"
+fails = "bench:run/test=workload"
+
+# A queued stripe's map is chosen when its tiles begin (interface 5.3)
+[[fault]]
+name  = "queued_map"
+build = "patch -p1 -d build/overlap/src < tests/cases/faults/queued_map.patch"
+fails = "bench:run/test=maps"
