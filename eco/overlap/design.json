@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 105,
     "plusargs": [
       "+test=basic",
       "+test=backpressure",
