@@ -415,7 +415,7 @@ $(eval $(call relayout,overlap,OVERLAP))
 
 OVERLAP_BEFORE        := $(OVERLAP)/before
 OVERLAP_BEFORE_FIGURE ?= ^FIGURE luma_px_per_cycle
-OVERLAP_BEFORE_SAYS   ?= 2\.85
+OVERLAP_BEFORE_SAYS   ?= luma_px_per_cycle [0-9.]+ is below 2\.85
 
 overlap-before: $(LP_SRC)/applied eco/overlap/bench.patch
 	rm -rf $(OVERLAP_BEFORE)
