@@ -448,21 +448,29 @@ signoff-2.2: test gds eco1-check equiv-eco1 equiv-eco1-fails compact-check-final
 # Crossings between core_clk and cfg_clk, for the record
 # -----------------------------------------------------------------------------
 # Worst setup and hold slack each way at SS and FF on sign-off's parasitics,
-# and the pin skew between the two clocks that those slacks leave
-OVERLAP_CROSSING := $(OVERLAP)/crossing
+# and the pin skew between the two clocks that those slacks leave. 2.2's
+# parasitics come from a sign-off run of its parasitics check alone.
 SIGNOFF_OVERLAP  ?= $(BUILD)/signoff/sru_overlap
+SIGNOFF_LP_RC    ?= $(BUILD)/signoff/lp-rc
 
-.PHONY: overlap-crossing crossing-skew-fails
+.PHONY: overlap-crossing lp-crossing crossing-skew-fails
+
+# $(call crossing_report,STAGE,SIGNOFF_RUN,FOLDER)
+define crossing_report
+	mkdir -p $(3)
+	for corner in SS FF; do \
+	  CROSSING_CORNER=$$corner CROSSING_DIR=$(3) CROSSING_STAGE=$(1) SIGNOFF_RUN=$(2) \
+	    $(LAYOUT) flow/crossing_slack.tcl > $(3)/$$corner.log 2>&1 || { tail -5 $(3)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/crossing_skew.py --summary SS=$(3)/SS.txt FF=$(3)/FF.txt | tee $(3)/skew.txt
+endef
 
 overlap-crossing: $(OVERLAP_FINAL)/$(TOP).odb flow/crossing_slack.tcl scripts/crossing_skew.py
-	mkdir -p $(OVERLAP_CROSSING)
-	for corner in SS FF; do \
-	  CROSSING_CORNER=$$corner CROSSING_DIR=$(OVERLAP_CROSSING) CROSSING_STAGE=$(OVERLAP_FINAL) \
-	    SIGNOFF_RUN=$(SIGNOFF_OVERLAP) $(LAYOUT) flow/crossing_slack.tcl \
-	    > $(OVERLAP_CROSSING)/$$corner.log 2>&1 || { tail -5 $(OVERLAP_CROSSING)/$$corner.log; exit 1; }; \
-	done
-	python3 scripts/crossing_skew.py --summary SS=$(OVERLAP_CROSSING)/SS.txt FF=$(OVERLAP_CROSSING)/FF.txt \
-	  | tee $(OVERLAP_CROSSING)/skew.txt
+	$(call crossing_report,$(OVERLAP_FINAL),$(SIGNOFF_OVERLAP),$(OVERLAP)/crossing)
+
+lp-crossing: $(LP_FINAL)/$(TOP).odb flow/crossing_slack.tcl scripts/crossing_skew.py
+	signoff run $(LP_CONFIG) --only parasitics --out $(SIGNOFF_LP_RC)
+	$(call crossing_report,$(LP_FINAL),$(SIGNOFF_LP_RC),$(LP)/crossing)
 
 # A summary without one of the four slacks must be refused
 crossing-skew-fails: scripts/crossing_skew.py

@@ -93,3 +93,28 @@ sru_lp,setup_slack_ns,0.000143
 sru_lp,synth_cells,100332
 sru_lp,timed_endpoints,139336
 sru_lp,wire_length_um,1.00433e+06
+sru_overlap,bench_cycles,1.47228e+06
+sru_overlap,bench_luma_px_per_cycle,2.8559
+sru_overlap,bench_roi70_in_stripe_luma_px_per_cycle,2.353
+sru_overlap,bench_roi70_plain_in_stripe_luma_px_per_cycle,2.934
+sru_overlap,bench_roi70_plain_luma_px_per_cycle,2.926
+sru_overlap,bench_roi70_plain_stripe_idle_cycles,64
+sru_overlap,bench_roi70_plain_stripe_period_cycles,708692
+sru_overlap,bench_steady_end_ns,532738
+sru_overlap,bench_steady_start_ns,14315
+sru_overlap,bench_stripe_idle_cycles,64
+sru_overlap,bench_stripe_period_cycles,726082
+sru_overlap,cell_area_um2,20531.7
+sru_overlap,core_area_um2,56016.1
+sru_overlap,core_aspect_ratio,1.60462
+sru_overlap,die_area_um2,57072
+sru_overlap,excepted_endpoints,140
+sru_overlap,exceptions,9
+sru_overlap,hold_slack_ns,0.006872
+sru_overlap,max_delays_ns,0.714
+sru_overlap,period_ns,0.714
+sru_overlap,power_mw,132.674
+sru_overlap,setup_slack_ns,0.009423
+sru_overlap,synth_cells,101389
+sru_overlap,timed_endpoints,140353
+sru_overlap,wire_length_um,999545
