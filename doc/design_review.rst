@@ -45,16 +45,18 @@ leaves a case unchecked.
 |      | band b.                            |          |                                      |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R3   | A literal 4-pixel overlap needs    | high     | The overlap is the four pixels that  | +test=seams, and the figure of     |
-|      | 36x36 output pixels a tile, 27%    |          | straddle each edge, cross-faded      | +test=workload, 2.857 px/cycle     |
-|      | more lane cycles, which gives 2.26 |          | between the two tiles extended       | (run bench_workload)               |
-|      | pixels a cycle with two lanes,     |          | across it. The plan states the       |                                    |
+|      | 36x36 output pixels a tile, 27%    |          | straddle each edge, cross-faded      | +test=workload, 2.8559 px/cycle    |
+|      | more lane cycles, which gives 2.26 |          | between the two tiles extended       | over the stripe period (run        |
+|      | pixels a cycle with two lanes,     |          | across it. The plan states the       | overlap)                           |
 |      | below 2.85.                        |          | reason.                              |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R4   | A 1080-row frame has 67.5 bands.   | medium   | The last band has 16x8 tiles of 256  | +test=short_band, +test=workload   |
 |      | Padding the last band to full      |          | or 512 cycles. The figure is         |                                    |
-|      | tiles costs 5,376 cycles a stripe  |          | measured over whole bands at the     |                                    |
-|      | against 1,768 of margin, and the   |          | same point of a repeating schedule   |                                    |
-|      | measuring window was not stated.   |          | (*Psephite-SRU Plan*, section 4).    |                                    |
+|      | tiles costs 5,376 cycles a stripe  |          | measured over the stripe period of   |                                    |
+|      | against 1,768 of margin, and the   |          | two 1080-row stripes sent back to    |                                    |
+|      | measuring window was not stated.   |          | back, last band and stripe change    |                                    |
+|      |                                    |          | included (*Psephite-SRU Plan*,       |                                    |
+|      |                                    |          | section 4).                          |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+
 | R5   | A coefficient commit during        | medium   | A commit is accepted only while RUN  | +test=coef, unit bench csr_tb      |
 |      | traffic reached lane 1 at once and |          | is 0 and the engine is idle, and it  |                                    |
@@ -471,4 +473,66 @@ next table gives each row with the run that now covers it.
 |      | 2.1 clocks all 26 macros in every  |          | checks alone, with only the top-     | bench_gaps)                        |
 |      | cycle, and the third patch ties a  |          | level bench's part of the patch      |                                    |
 |      | scan_en port that 2.1 lacks.       |          | applied.                             |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+
+6. Back-to-back stripes
+=======================
+
+Release 2.3 changes the stripe change so that two lanes sustain 2.85 luma
+pixels a cycle over stripes sent back to back. Row S1 is the fault that
+started the change, and the other rows are the cases that the change had to
+meet, found while it was planned or by its unit benches. The next table gives
+each row with the run that covers it.
+
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none              | Covered by                         |
++======+====================================+==========+======================================+====================================+
+| S1   | The next stripe's first beat       | high     | The next stripe's rows enter the     | +test=workload: 2.8559 over a      |
+|      | waited for the end-of-stripe beat, |          | line buffer while the running        | stripe period of 726,082 cycles    |
+|      | and its band 0 needs 30 rows of    |          | stripe's last bands run, and the     | with 64 idle; make overlap-before: |
+|      | input, so both lanes stood idle    |          | figure is taken over the stripe      | 2.2's source fails at 2.8485 (run  |
+|      | for about 1,950 cycles at every    |          | period of two 1080-row stripes.      | overlap)                           |
+|      | stripe change. The figure, taken   |          |                                      |                                    |
+|      | inside one stripe, never saw it,   |          |                                      |                                    |
+|      | and two lanes sustained 2.848.     |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S2   | A row of the next stripe written   | high     | Each row waits for its place: the    | Unit bench input_tb (ring modelled |
+|      | over a ring place that a band of   |          | running stripe's row there plus the  | by place); fault overlap_ring      |
+|      | the running stripe still reads.    |          | ring size must lie within that       | (workload run); +test=maps and     |
+|      |                                    |          | stripe's ring limit, and rows stay   | +test=short_band, which queue      |
+|      |                                    |          | on the first ring turn (plan,        | seven stripes                      |
+|      |                                    |          | section 5).                          |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S3   | For two cycles after a queued      | high     | The start check and the row check    | Unit bench input_tb, stripes of    |
+|      | stripe begins, the start check     |          | stay on the first ring turn until    | 136, 32 and 40 rows back to back   |
+|      | still used the finished stripe's   |          | the band count has followed the      |                                    |
+|      | band count, so a start waiting     |          | begin.                               |                                    |
+|      | behind a queued stripe of at most  |          |                                      |                                    |
+|      | 40 rows took place 0 over that     |          |                                      |                                    |
+|      | stripe's row 0.                    |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S4   | A queued stripe that took the taps | medium   | The scheduler keeps the taps and     | Unit bench scheduler_tb; fault     |
+|      | and PLAIN when its tiles begin     |          | PLAIN of the first beat, and the     | queued_taps (workload run, which   |
+|      | would use values written after its |          | receiver holds ROWS and the stripe   | writes ROWS, the taps and PLAIN    |
+|      | first beat.                        |          | fields until the next start.         | while stripe 1 is queued)          |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S5   | Chroma rows of a queued stripe     | medium   | Rows written once the running stripe | Unit bench scheduler_tb, cases F   |
+|      | counted for the running stripe,    |          | has all of its own are counted apart | and G                              |
+|      | whose count would overrun, and     |          | and handed over when the queued      |                                    |
+|      | missing from the queued one.       |          | stripe begins.                       |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S6   | BUSY falling between the two       | medium   | stripe_busy is high while a stripe   | Unit bench scheduler_tb            |
+|      | stripes, which would admit a       |          | runs or is queued.                   |                                    |
+|      | coefficient commit with a stripe   |          |                                      |                                    |
+|      | queued.                            |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S7   | The map of a queued stripe, chosen | low      | The map is chosen when the tiles     | +test=maps, which queues six       |
+|      | at its first beat, would release   |          | begin, and interface section 5.3     | stripes; fault queued_map          |
+|      | the map that the running stripe    |          | states the rules from then.          |                                    |
+|      | still reads.                       |          |                                      |                                    |
++------+------------------------------------+----------+--------------------------------------+------------------------------------+
+| S8   | The pin skew between core_clk and  | medium   | The crossing paths are timed each    | make overlap-crossing (run         |
+|      | cfg_clk that the crossing paths    |          | way at SS and FF on sign-off's       | overlap)                           |
+|      | tolerate was not known.            |          | parasitics, and the integration      |                                    |
+|      |                                    |          | notes give the tolerance.            |                                    |
 +------+------------------------------------+----------+--------------------------------------+------------------------------------+

@@ -156,15 +156,30 @@ core_clk. Each rising edge of cfg_clk must coincide at the pins with a rising
 edge of core_clk, and which of each two core_clk edges it meets does not
 matter. The block times the paths between the two clocks as single-cycle paths
 of related clocks, with 21 ps of setup and 8 ps of hold uncertainty, and delays
-its cfg_clk tree to core_clk's insertion at the registers that cross. At SS
-cfg_clk arrives there 12.1 ps after core_clk on average, with 22.6 ps of skew
-between two of them at worst (run closure_out_tready, final layout).
+its cfg_clk tree to core_clk's insertion at the registers that cross.
 
-Skew between the core_clk and cfg_clk pins adds directly to the crossing paths.
-The closing layout meets hold in every path (section 1), but the crossing
-paths' own setup and hold slacks are not reported apart, so the skew that they
-tolerate is not yet known. The SoC should therefore divide cfg_clk from
-core_clk near the block and route the two pins with matched delays.
+Skew between the core_clk and cfg_clk pins adds directly to the crossing
+paths. A cfg_clk edge that arrives late takes its lateness from the hold slack
+of the paths into cfg_clk and from the setup slack of the paths out of it, and
+an early one from the other two. The next table gives those slacks on release
+2.3's layout with sign-off's parasitics, beyond the uncertainty above (make
+overlap-crossing, run overlap).
+
+=====================  ======  ===========  ==========
+Paths                  Corner  Setup slack  Hold slack
+=====================  ======  ===========  ==========
+core_clk to cfg_clk    SS      225.0 ps     76.8 ps
+core_clk to cfg_clk    FF      417.7 ps     39.0 ps
+cfg_clk to core_clk    SS      145.6 ps     69.1 ps
+cfg_clk to core_clk    FF      415.7 ps     9.1 ps
+=====================  ======  ===========  ==========
+
+The block therefore tolerates cfg_clk at its pin up to 39.0 ps after core_clk
+and up to 9.1 ps before it, both bounds set by hold at FF. Release 2.2's
+layout, timed the same way, tolerates 86.1 ps and 21.0 ps (make lp-crossing),
+so a SoC built for 2.2 must check its skew against 2.3's bounds. The SoC should
+divide cfg_clk from core_clk near the block and route the two pins with
+matched delays, so that the skew stays within these bounds at every corner.
 
 The clock latency inside the block is listed, corner by corner, in the
 headers of the hand-off constraint files (section 2).
@@ -626,26 +641,30 @@ next stripe (interface section 10.2). PLAIN changes one core_clk edge after
 
 A plain tile takes a lane 512 core_clk cycles and an ROI tile twice that, and
 two lanes share the tiles. With a share r of ROI tiles, a stripe is therefore
-processed at 2 x 1,024 / (512 x (1 + r)) luma output pixels a cycle, which is
-2.857 at r = 0.4 against the target of 2.85. At r = 0.7 it falls to 2.353,
-below the target. The driver keeps the share of tiles that stay ROI at 0.4 or
-less by setting PLAIN for the classes that matter least, since the share after
-PLAIN is r times the part of the ROI tiles whose class is not plain. The bench
-measures both cases on a workload with about 70% ROI tiles, as the next table
-gives.
+processed at 2 x 1,024 / (512 x (1 + r)) luma output pixels a cycle inside a
+stripe, which is 2.857 at r = 0.4 against the target of 2.85. At r = 0.7 it
+falls to 2.353, below the target. The driver keeps the share of tiles that
+stay ROI at 0.4 or less by setting PLAIN for the classes that matter least,
+since the share after PLAIN is r times the part of the ROI tiles whose class
+is not plain. The bench measures these cases as the next table gives. The two
+figures that the specification bounds are taken over the stripe period of two
+1080-row stripes sent back to back, stripe change included (*Psephite-SRU
+Plan*, section 4), and the figure without PLAIN over bands 2 to 4 of one
+88-row stripe.
 
-==========================================  ===========  ==========================
-Workload (bench run basic)                  Figure       Luma pixels a cycle
-==========================================  ===========  ==========================
-40% ROI tiles, PLAIN 0 (workload run)       budget       2.857
-About 70% ROI tiles, PLAIN 0                roi70        2.353
-About 70% ROI tiles, PLAIN 0xC              roi70_plain  2.934
-==========================================  ===========  ==========================
+================================================  =================================  ===================
+Workload                                          Figure                             Luma pixels a cycle
+================================================  =================================  ===================
+40% ROI tiles, PLAIN 0, stripe period             luma_px_per_cycle                  2.8559
+About 70% ROI tiles, PLAIN 0xC, stripe period     roi70_plain_luma_px_per_cycle      2.926
+About 70% ROI tiles, PLAIN 0, inside one stripe   roi70_in_stripe_luma_px_per_cycle  2.353
+================================================  =================================  ===================
 
 With PLAIN at 0xC, classes 2 and 3 are plain, and 11 of the stripe's 30
-columns of tiles stay ROI. The figures are those of the bench in the whole
-sign-off run of run eco2, under the names ``bench_luma_px_per_cycle``,
-``bench_roi70_luma_px_per_cycle`` and ``bench_roi70_plain_luma_px_per_cycle``.
+columns of tiles stay ROI. The figures are those of release 2.3's bench in the
+whole sign-off run of run overlap, each under its name with ``bench_`` in
+front. Release 2.2 gives 2.8485 and 2.918 over the stripe period, because it
+takes the next stripe only after the end-of-stripe beat (section 15).
 
 13.3 ROWS between a map header and its stripes
 ----------------------------------------------
@@ -717,3 +736,51 @@ second bank of each slot (map words 512 on) is written and read, and the
 product's 1080-row stripe with a full map of 1,020 words runs beside it. The
 same stripes pass on 2.1's source, so 2.1 shows no fault there either. They
 were not run on the earlier releases (run bench_gaps).
+
+15. Release 2.3
+===============
+
+Release 2.3 is release 2.2 with one change at the stripe change, laid out
+anew on 2.2's outline and pins (run overlap). A stripe that starts while the
+previous one is still in progress is queued: its first rows enter the line
+buffer while the previous stripe's last bands run, and its tiles begin two
+core_clk edges after the previous stripe's end-of-stripe beat (*Psephite-SRU
+Interface*, section 4.1). Ports, registers, ID (0x53525502), clocks, resets,
+modes, budgets, the pins and their order are 2.2's, and its abstract is 2.2's
+line for line, so 2.3 is a drop-in for 2.0 to 2.2.
+
+15.1 What changes for the SoC
+-----------------------------
+
+The ISP port opens for the next stripe before the running stripe has ended.
+With 1080-row stripes it takes the next start-of-stripe packet once 66 of the
+running stripe's 68 bands have ended, and then the next stripe's first 30
+luma and 14 chroma rows, so an ISP that offers the next stripe right behind
+the last packet of the running one is held back for far less time. On the
+output port the next stripe's first beat follows the end-of-stripe beat after
+64 idle cycles, where 2.2 left about 1,950. The throughput over stripes sent
+back to back changes as the next table gives (bench runs workload and basic,
+*Psephite-SRU Plan*, section 4).
+
+==========================================  ============  ============
+Figure, over the stripe period              Release 2.2   Release 2.3
+==========================================  ============  ============
+40% ROI tiles, luma pixels a cycle          2.8485        2.8559
+About 70% ROI tiles, PLAIN 0xC              2.918         2.926
+Stripe period at 40%, core_clk cycles       727,964       726,082
+==========================================  ============  ============
+
+For software one point of timing changes. A stripe still takes ROWS, the taps
+and PLAIN at its first beat, and that beat can now come while the previous
+stripe runs. A driver that changes them for the next stripe clears RUN, writes
+them and sets RUN again. A stripe whose first beat was
+taken before RUN fell, which can be a stripe queued behind the running one,
+keeps the old values. BUSY stays 1 from the first stripe's start to the last
+stripe's end-of-stripe beat while stripes follow each other.
+
+The power at the workload is 132.7 mW at TT, against the limit of 150 mW, on
+2.3's workload run of two 1080-row stripes sent back to back. 2.2's 121.3 mW
+came from a 136-row workload in which the lanes idle for a larger share of
+the run, so the two figures do not compare the designs (run overlap, section
+5). The hand-off views have 2.2's abstract line for line, and new Liberty
+models, parasitics and netlist.

@@ -171,7 +171,12 @@ Bits    Field
 
 A stripe starts when the block takes the first beat of its start-of-stripe
 packet. The stream, stripe and frame numbers of that packet hold for the whole
-stripe.
+stripe. A stripe that starts while the previous one is still in progress is
+queued: its rows are taken into the line buffer while the previous stripe's last
+bands run, and its tiles begin, with the choice of its map (section 5.3), at
+the second core_clk edge after the previous stripe's end-of-stripe beat is
+taken. A stripe that starts with no stripe in progress begins its tiles at
+once.
 
 4.2 Flow control
 ----------------
@@ -188,11 +193,17 @@ stripe.
   after it has room again.
 
 Between stripes the port opens at the core_clk edge after a cycle in which
-CTRL.RUN is 1, the previous stripe, if one has started since the last core
-reset, has ended (its end-of-stripe beat has been taken at the output port),
-and the receiver has been empty for a cycle. After a write that sets RUN, whose
-``axil_bvalid`` rises at core_clk edge 0, ``isp_tready`` can therefore rise at
-edge 1 and the first beat can be taken at edge 2. While the port is closed, a
+CTRL.RUN is 1, the receiver has been empty for a cycle, no queued stripe waits
+for its tiles, and the line-buffer place of the new stripe's first row is free.
+That place is free when no stripe is in progress, and otherwise once the bands
+of the running stripe that read the row held there have ended (*Psephite-SRU
+Plan*, section 5). Each later row of a queued stripe waits for its own place in
+the same way. With stripes of 1080 rows the port opens for the next stripe once
+66 of the running stripe's 68 bands have ended, and the next stripe's first 30
+luma and 14 chroma rows can be taken before the running stripe ends. After a
+write that sets RUN, whose ``axil_bvalid`` rises at core_clk edge 0 with the
+place free, ``isp_tready`` can rise at edge 1 and the first beat can be taken
+at edge 2. While the port is closed, a
 start-of-stripe packet waits with ``isp_tready`` low. A packet without start of
 stripe needs no RUN, and the port opens for it, also before the previous
 stripe's end-of-stripe beat, so that it can be dropped (section 4.3). Inside a
@@ -310,18 +321,19 @@ The rules are as follows.
    it overwrites the one that is not in use by the current stripe, or the older
    one when no map is in use, and the overwritten map is counted in
    MAP_DROPPED.
-4. When a stripe with stripe number 0 of (S, F) starts, F becomes the last
-   started frame of stream S. The block keeps one such record for each stream,
-   and a core reset clears them. The map in use by the previous stripe is then
-   released without a count unless it is the map of (S, F). Every other
-   complete map of stream S with a frame number other than F is released and
-   counted in MAP_DROPPED.
-5. Every stripe, whatever its number, takes at its start the complete map of
-   its own (S, F) if one is held. When two are held, the newer one is used.
-   Otherwise the stripe runs as plain tiles and is counted in MAP_MISSES. A map
-   that completes after stripe 0 of its frame has started is used by the later
-   stripes of that frame.
-6. The map that a stripe takes stays in use until the next stripe starts.
+4. When the tiles of a stripe with stripe number 0 of (S, F) begin (section
+   4.1), F becomes the last started frame of stream S. The block keeps one
+   such record for each stream, and a core reset clears them. The map in use
+   by the previous stripe is then released without a count unless it is the
+   map of (S, F). Every other complete map of stream S with a frame number
+   other than F is released and counted in MAP_DROPPED.
+5. Every stripe, whatever its number, takes when its tiles begin the complete
+   map of its own (S, F) if one is held. When two are held, the newer one is
+   used. Otherwise the stripe runs as plain tiles and is counted in
+   MAP_MISSES. A map that completes after the tiles of stripe 0 of its frame
+   have begun is used by the later stripes of that frame.
+6. The map that a stripe takes stays in use until the next stripe's tiles
+   begin.
 
 A late, short or foreign map therefore never stalls the ISP stream, and a map
 is never applied to a frame other than its own. A map whose last word is
@@ -368,8 +380,8 @@ ROWS pixels for each of Cb and Cr.
 Every output pixel of a stripe is sent in exactly one beat. Beats of different
 tiles, seams and planes interleave in any order, and a checker must accept any
 order. The one fixed rule is that a stripe ends with its end-of-stripe beat,
-after every pixel of the stripe has been sent. The next stripe starts only
-after that beat is taken (section 4.2), so the beats of two stripes never
+after every pixel of the stripe has been sent. The next stripe's tiles begin
+only after that beat is taken (section 4.1), so the beats of two stripes never
 interleave. The end-of-stripe beat carries the values in the next table.
 
 ==============  ==========================================
@@ -751,24 +763,25 @@ The effect of each reset alone is given in the next table.
 +--------------+------------------------------------------------------------------------+
 | Reset        | Effect                                                                 |
 +==============+========================================================================+
-| core_rst_n   | Every core_clk register is reset. The stripe in progress is dropped,   |
-|              | its output stops, and it gets no end-of-stripe beat. isp_tready and    |
-|              | out_tvalid fall, and a beat shown on the output port without           |
-|              | out_tready is lost. Both map slots are emptied, the last-started-frame |
-|              | records and the counters are cleared, and the line-buffer ring is      |
-|              | empty. The map FIFO is reset on both sides, and npu_map_ready is low   |
-|              | while its npu side is in reset. Words taken on the link between the    |
-|              | pin falling and the npu side entering reset are lost. The cfg          |
-|              | registers keep their values, and core-side registers answer as section |
-|              | 7.1 states. PLAIN keeps its value, and the next stripe takes it.       |
+| core_rst_n   | Every core_clk register is reset. The stripe in progress and a queued  |
+|              | stripe are dropped, the output stops, and neither gets an              |
+|              | end-of-stripe beat. isp_tready and out_tvalid fall, and a beat shown   |
+|              | on the output port without out_tready is lost. Both map slots are      |
+|              | emptied, the last-started-frame records and the counters are cleared,  |
+|              | and the line-buffer ring is empty. The map FIFO is reset on both       |
+|              | sides, and npu_map_ready is low while its npu side is in reset. Words  |
+|              | taken on the link between the pin falling and the npu side entering    |
+|              | reset are lost. The cfg registers keep their values, and core-side     |
+|              | registers answer as section 7.1 states. PLAIN keeps its value, and the |
+|              | next stripe takes it.                                                  |
 +--------------+------------------------------------------------------------------------+
 | cfg_rst_n    | The AXI4-Lite slave and every cfg register return to their reset       |
 |              | values (section 7.2). An access in progress is abandoned without a     |
 |              | response. RUN returns to 0, which closes an open ISP port as clearing  |
 |              | RUN does (section 4.2). PLAIN returns to 0 at the core_clk edge before |
 |              | the one at which the other registers take their reset values.          |
-|              | The core finishes the stripe in progress with the parameters that it   |
-|              | took at the stripe's start.                                            |
+|              | The core finishes the stripe in progress, and a queued stripe, with    |
+|              | the parameters that each took at its start.                            |
 +--------------+------------------------------------------------------------------------+
 | npu_rst_n    | npu_rx and the npu side of the map FIFO are reset, and npu_map_ready   |
 |              | falls. The core side of the FIFO is reset through its own              |
@@ -881,11 +894,14 @@ table shows.
 |                                      | tap register separately.                                       |
 +--------------------------------------+----------------------------------------------------------------+
 | A write of ROWS, a tap register or   | The stripe keeps the values that it took at its start, and the |
-| CTRL.PLAIN while a stripe runs       | new values act from the next stripe.                           |
+| CTRL.PLAIN while a stripe runs or is | new values act from the next stripe.                           |
+| queued                               |                                                                |
 +--------------------------------------+----------------------------------------------------------------+
 | A start-of-stripe packet at the      | isp_tready holds the packet (section 4.2).                     |
-| closed ISP port, because RUN is 0 or |                                                                |
-| the previous stripe has not ended    |                                                                |
+| closed ISP port, because RUN is 0, a |                                                                |
+| queued stripe waits for its tiles,   |                                                                |
+| or the line-buffer place of its      |                                                                |
+| first row is still read              |                                                                |
 +--------------------------------------+----------------------------------------------------------------+
 | RUN cleared while the ISP port is    | The port closes one core_clk edge after ``axil_bvalid`` of the |
 | open between stripes                 | write rises, unless a beat is taken at that edge. A            |
@@ -1002,6 +1018,15 @@ A reset that meets a transfer in progress ends it as the next table shows.
 
 11. Changes between releases
 =============================
+
+Release 2.3 has release 2.2's ports, registers and ID. A stripe can start
+while the previous one is still in progress, and is then queued (section 4.1),
+so the ISP port opens for the next stripe before the previous stripe's
+end-of-stripe beat, and the next stripe's output follows that beat after tens
+of cycles instead of about two thousand. In releases 1.0 to 2.2 the port opens
+for a start-of-stripe packet only at the second core_clk edge after the
+previous stripe's end-of-stripe beat has been taken, and a stripe always
+begins its tiles at its start.
 
 Release 2.2 has release 2.1's ports, registers, ID and cycle behaviour. Its
 memories are clocked only in cycles in which they are read or written, and

@@ -174,11 +174,14 @@ Band time with two lanes      10,752 cycles   21,504 / 2, lanes balanced
 Luma pixels a band            30,720          30 x 1,024
 Throughput, two lanes         2.857 px/cycle  30,720 / 10,752
 Band time at 2.85 px/cycle    10,778 cycles   30,720 / 2.85
-Margin                        26 cycles       10,778 - 10,752, a band
+Margin a band                 26 cycles       10,778 - 10,752
+Bands a 1080-row stripe       67.5            67 bands and one of 8 rows
+Lane time a stripe            725,760 cycles  67.5 x 10,752
+Stripe period at 2.85         727,578 cycles  2,073,600 / 2.85, rounded down
+Margin a stripe               1,818 cycles    727,578 - 725,760, stripe change included
 Throughput, one lane          1.43 px/cycle   30,720 / 21,504
 SoC need, eight 4K30 streams  1.42 px/cycle   8 x 3840 x 2160 x 30 / 1.4 GHz
 ISP beats a band              1,440           (16 + 8) rows x 60 beats
-Measured, two lanes           2.857 px/cycle  184,320 / 64,512, six bands (run bench_workload)
 ============================  ==============  ================================================
 
 A margin of 26 cycles a band means that tiles and bands must follow each other
@@ -187,18 +190,28 @@ works on the current one, and a lane that finishes its share of a band early
 starts on the next band. One lane cannot meet the target of 2.85. Two lanes
 give 2.857 pixels a cycle, twice the 1.42 that the SoC needs.
 
+The stripe change must fit in the stripe's margin of 1,818 cycles, together
+with filling the lanes and the seam blender at the start and draining them at
+the end. Band 0 of a stripe needs 20 luma and 10 chroma rows, about 1,900
+cycles of ISP input, so the next stripe's first rows are taken into the line
+buffer while the running stripe's last bands run (section 5). The lanes then
+start on the next stripe two edges after the end-of-stripe beat, and its first
+output beat follows that beat after 64 idle cycles.
+
 The throughput figure is measured by the ``+test=workload`` run as follows,
-and every other document refers to this rule. The run feeds one stripe of 136
-rows (8 full bands and a band of 8 rows) and holds ``out_tready`` high. Every
-band of 30 tiles has its 12 ROI tiles in the same 12 columns, so the lanes'
-schedule repeats band after band. The testbench counts every luma pixel taken
-at the output port from the first beat of band 2 up to the first beat of band
-8, the band after the last full band, and divides the count by the core_clk
-cycles between those two beats. Both ends of the window thus fall at the same
-point of the repeating schedule. The run prints ``FIGURE luma_px_per_cycle
-N``, and the specification's limit for that figure is 2.85. It measured
-184,320 luma pixels in 64,512 cycles, 2.857 pixels a cycle, which is the
-figure derived above for two lanes (run bench_workload).
+and every other document refers to this rule. The run sends two stripes of
+1080 rows (ROWS at its reset value) back to back, the second stripe's
+start-of-stripe packet offered right behind the first stripe's last packet,
+with the ISP at full rate and ``out_tready`` held high. Every band of 30 tiles
+has its 12 ROI tiles in the same 12 columns. The figure is the first stripe's
+2,073,600 luma pixels divided by the core_clk cycles from its first output
+beat to the second stripe's first output beat, so the stripe period holds the
+stripe change. The run prints ``FIGURE luma_px_per_cycle N`` and fails below
+2.85, the specification's limit for that figure. Release 2.3 measured a stripe
+period of 726,082 cycles, 2.8559 pixels a cycle, with the output idle for 64
+cycles between the stripes. Release 2.2's design, which takes the next
+stripe's first beat only after the end-of-stripe beat, measured 727,964
+cycles and 1,946 idle cycles, 2.8485 pixels a cycle (run overlap).
 
 The requirements estimated the block at 80,000 cells and its registers at
 11,800. The design synthesizes to 100,506 cells at two lanes, with 27,042
@@ -261,6 +274,21 @@ flight need 36. isp_rx therefore writes the next band while the lanes read the
 current one. isp_rx may write luma row r when r <= max(16*bands_done - 2, 0) +
 39 and chroma row j when j <= max(8*bands_done - 2, 0) + 19. Here bands_done
 counts the leading bands whose tiles have all retired.
+
+The next stripe's rows start again at place 0 of each ring, and they are
+taken while the running stripe finishes its last bands. Luma row q of a stripe
+is read up to band floor((q+2)/16) and chroma row j up to band floor((j+2)/8).
+Luma row r of the next stripe may therefore be written when r <= 39 and the
+running stripe's row q in place r has q + 40 within that stripe's luma limit
+above, and chroma row j when j <= 19 and the running stripe's chroma row q in
+place j has q + 20 within its chroma limit. With ROWS at 1080 the ring holds rows 1040 to 1079 in places 0 to 39, so
+the next stripe's first packet is taken once band 65 has ended, and its luma
+rows 0 to 29 and chroma rows 0 to 13 can enter while band 67 runs. That covers
+band 0 of the next stripe, which needs 20 luma and 10 chroma rows, so the
+lanes take its first tiles as soon as the running stripe has ended. The
+scheduler keeps such a queued stripe's taps and PLAIN from its first beat,
+counts its chroma rows apart, and begins its tiles and chooses its map two
+edges after the running stripe's end-of-stripe beat.
 
 Band b needs min(16b+18, ROWS) luma rows and min(8b+10, ROWS/2) chroma rows.
 The scheduler decides readiness from the chroma rows alone. Chroma row j is
@@ -399,7 +427,7 @@ holds valid data.
 
 A frame of 1080 rows has 67 full bands and a last band of 8 rows, whose tiles
 are 16x8 and take 256 or 512 cycles. Padding that band to full tiles would cost
-5,376 cycles a stripe against 1,768 cycles of margin (68 bands of 26).
+5,376 cycles a stripe against its margin of 1,818 cycles (section 4).
 
 8. Tile maps and coefficients
 =============================
@@ -1471,3 +1499,61 @@ at the end of a core_clk cycle if and only if its ``ce_in`` is high in that
 cycle. Every run checks that 26 models are attached, and the tall stripes
 that all 26 were accessed. The judgement runs on the RTL and in gate-level
 simulation of both netlists.
+
+19. Back-to-back stripes (release 2.3)
+======================================
+
+Release 2.3 is 2.2 with the stripe change of sections 4 and 5. In 2.2 the next
+stripe's first beat was taken only two edges after the running stripe's
+end-of-stripe beat, and both lanes then waited about 1,950 cycles for the 30
+rows of input that band 0 needs. That is more than the stripe's margin of
+1,818 cycles, so two lanes sustained 2.8485 pixels a cycle over stripes sent
+back to back, although they give 2.857 inside a stripe.
+
+19.1 Logic
+----------
+
+The receiver counts, for each ring, the running stripe's row last written to
+place 0 and, from it, the row in the place of each next row (section 5). A
+start-of-stripe packet is taken once RUN is 1, no stripe is queued and place
+0 is free, and each later row of the queued stripe waits for its place. For
+two cycles after a queued stripe begins, the band count still belongs to the
+finished stripe, so the receiver keeps to the first ring turn and holds the
+next start until the count has followed.
+
+The scheduler queues a stripe whose first beat is taken while another runs.
+It keeps that stripe's taps and PLAIN, counts the chroma rows written for it
+once the running stripe has all of its own, and begins it, with the tile map
+and the seam blender, two edges after the running stripe's end-of-stripe beat
+has been taken. ROWS and the stripe fields stay in the receiver until the next start.
+``stripe_busy`` covers both stripes, so BUSY and the coefficient check see no
+gap between them.
+
+The change adds 1,057 cells to 2.2's 100,358 (101,415 synthesized), 201 of
+them registers, most of them the queued stripe's 132 bits of taps and PLAIN.
+
+19.2 Layout
+-----------
+
+2.3 is laid out anew with 2.2's settings on 2.2's outline and pins, so its
+abstract is 2.2's. A touch-up stage follows the repair stage. While setup at
+SS fails on the routed database, it repairs setup with 2 ps to spare and then
+hold, rerouting the touched nets, and otherwise keeps the layout of the repair
+stage as it is. The repair stage's last rounds repair hold alone, and their
+buffers can leave a port path a fraction of a picosecond short.
+
+19.3 Verification
+-----------------
+
+The workload run measures the throughput over the stripe period of two
+1080-row stripes sent back to back (section 4), and the basic run measures the
+figure with PLAIN 0xC the same way on a second pair. After the second stripe's
+first beat, while the first still runs, the workload run writes other taps,
+ROWS 32 and PLAIN 0xF, which the queued stripe must not take. Three planted
+faults of the sign-off configuration show that the bench sees the change: rows
+of the next stripe that ignore the running stripe's bands, a queued stripe
+that takes its taps and PLAIN when its tiles begin, and a queued stripe's map
+chosen at its first beat. The receiver's unit bench models the rings place by
+place and runs stripes of 1080, 136, 32 and 40 rows back to back, and the
+scheduler's unit bench checks the queue, its taps and PLAIN and the chroma
+rows handed over.

@@ -56,6 +56,12 @@ low_power, record run      sign-off     +0.1      0.0       +6.1    --          
 release_2_2                sign-off     +0.1      0.0       +6.1    --          0      20,278
 bench_gaps, record run     sign-off     +0.1      0.0       +6.1    --          0      20,278
 release_2_2, second run    sign-off     +0.1      0.0       +6.1    --          0      20,278
+overlap, trial             ECO          -0.3      -0.3      +4.5    --          0      --
+overlap, trial             touch-up     +2.0      0.0       +4.5    --          0      --
+overlap                    clock tree   -4.5      -50.7     +0.7    --          --     19,921
+overlap                    route        +10.2     0.0       +4.3    4           0      20,524
+overlap                    ECO          +10.4     0.0       +11.6   --          0      20,813
+overlap, record run        sign-off     +9.4      0.0       +6.9    --          0      20,532
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -89,6 +95,13 @@ final layout, attempt 3 with the pins taken from 2.0's floorplan. The route
 row's slack is the route stage's own before the repair stage, and its
 overflow the global route's after the clock tree. The record run's only
 failure was a pending row that it asked to remove.
+
+The rows of run overlap are release 2.3, the back-to-back stripe change laid
+out anew with 2.2's settings. The trial is the first version of the change,
+whose repair stage missed by 0.3 ps and whose touch-up stage closed it, and
+the rows without a mark are the final layout, where the touch-up stage had
+nothing to repair. Their hold is the functional hold at FF of the stage's own
+report, and the record run's the worst hold of both modes.
 
 Run release_2_2 is the release run of release 2.2's first candidate on a
 clean clone of b9d0bd4, the record run's layout rebuilt byte for byte. It
