@@ -812,7 +812,9 @@ listed in the next table.
 | Run                  | Covers                                                           |
 +======================+==================================================================+
 | +test=basic          | ordinary traffic, one stripe with a full map of about 40% ROI    |
-|                      | tiles in every class, random coefficients                        |
+|                      | tiles in every class, random coefficients, then about 70% ROI    |
+|                      | tiles with and without PLAIN and the PLAIN 0xC figure over the   |
+|                      | stripe period of two 1080-row stripes (section 4)                |
 +----------------------+------------------------------------------------------------------+
 | +test=backpressure   | out_tready random in every cycle and gaps on the ISP stream,     |
 |                      | every beat taken once                                            |
@@ -838,8 +840,10 @@ listed in the next table.
 | +test=coef           | coefficient load, read-back and use, and a commit during traffic |
 |                      | that gets SLVERR                                                 |
 +----------------------+------------------------------------------------------------------+
-| +test=workload       | sustained traffic with the same 12 ROI columns in every band,    |
-|                      | the throughput figure (section 4) and the activity for power     |
+| +test=workload       | two 1080-row stripes back to back with the same 12 ROI columns   |
+|                      | in every band, the throughput figure over the stripe period      |
+|                      | (section 4), register writes while the second stripe is queued,  |
+|                      | and the activity for power                                       |
 +----------------------+------------------------------------------------------------------+
 | +test=axi            | register map, access rules, AW and W order, a read with a write, |
 |                      | every SLVERR case                                                |
