@@ -203,18 +203,19 @@ specifies it, and what the SoC must do about it, are given in the next table.
 +------------+------------------------------------------------+------------------------------------------+
 | Reset      | Effect of the reset alone                      | What the SoC does                        |
 +============+================================================+==========================================+
-| core_rst_n | The stripe in progress is dropped without its  | The NoC bridge accepts a stripe cut      |
-|            | end-of-stripe beat, and out_tvalid can fall    | short and a beat withdrawn. The ISP      |
-|            | without out_tready. Both map slots, the line   | restarts at the start of a stripe. The   |
-|            | buffer and the counters are cleared. ISP       | NPU sends the maps of the coming frames  |
-|            | packets are dropped until one with start of    | again.                                   |
-|            | stripe.                                        |                                          |
+| core_rst_n | The stripe in progress and a queued one are    | The NoC bridge accepts a stripe cut      |
+|            | dropped without an end-of-stripe beat, and     | short and a beat withdrawn. The ISP      |
+|            | out_tvalid can fall without out_tready. Both   | restarts at the start of a stripe. The   |
+|            | map slots, the line buffer and the counters    | NPU sends the maps of the coming frames  |
+|            | are cleared. ISP packets are dropped until one | again.                                   |
+|            | with start of stripe.                          |                                          |
 +------------+------------------------------------------------+------------------------------------------+
-| cfg_rst_n  | The registers return to their reset values.    | The AXI4-Lite master is reset together   |
-|            | An access in progress gets no response. The    | with the block, or has no access in      |
-|            | stripe in progress runs to its end. RUN        | progress. The CPU loads CTRL, ROWS and   |
-|            | returns to 0, which closes an open ISP port    | the taps again, and the ISP offers no    |
-|            | (*Psephite-SRU Interface*, section 9.5).       | new stripe until they are loaded.        |
+| cfg_rst_n  | The registers return to their reset values. An | The AXI4-Lite master is reset together   |
+|            | access in progress gets no response. The       | with the block, or has no access in      |
+|            | stripe in progress, and a queued one, run to   | progress. The CPU loads ROWS and the     |
+|            | their ends. RUN returns to 0, which closes an  | taps again and then sets RUN, and a      |
+|            | open ISP port (*Psephite-SRU Interface*,       | stripe that the ISP offers waits at the  |
+|            | section 9.5).                                  | closed port until then.                  |
 +------------+------------------------------------------------+------------------------------------------+
 | npu_rst_n  | The map being filled is dropped and counted in | The NPU starts again with a header.      |
 |            | MAP_SHORT. Complete maps stay, and data words  |                                          |
