@@ -1024,9 +1024,10 @@ while the previous one is still in progress, and is then queued (section 4.1),
 so the ISP port opens for the next stripe before the previous stripe's
 end-of-stripe beat, and the next stripe's output follows that beat after tens
 of cycles instead of about two thousand. In releases 1.0 to 2.2 the port opens
-for a start-of-stripe packet only at the second core_clk edge after the
-previous stripe's end-of-stripe beat has been taken, and a stripe always
-begins its tiles at its start.
+for a start-of-stripe packet only at the second core_clk edge after the edge
+at which the previous stripe's end-of-stripe beat is taken, so a waiting
+start-of-stripe beat is taken at the third, and a stripe always begins its
+tiles at its start.
 
 Release 2.2 has release 2.1's ports, registers, ID and cycle behaviour. Its
 memories are clocked only in cycles in which they are read or written, and

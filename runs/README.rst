@@ -155,6 +155,13 @@ source, and the sign-off command's bench now holds the tall stripes. On a
 clean clone of commit 29545ef with an empty build folder and an empty home
 folder ``.ci/run`` passed in 1,200 s (20.0 minutes).
 
+For release 2.3, CI also runs the same checks on the four-times-patched copy
+with its placed layout, 2.3's workload run on 2.2's source, which must miss
+the throughput target, and the crossing report's bad case. On a clean clone
+of commit f8aae87 with an empty build folder and an empty home folder
+``.ci/run`` passed in 1,947 s (32.5 minutes), beside the release run on
+another clone of that commit, so over the 30-minute aim on a shared machine.
+
 The test target of release 1.1 ran on a clean clone of commit bbeb79d with an
 empty build folder and an empty home folder (``.ci/run``) and passed in 1,678 s
 (28.0 minutes). Besides 1.0's flow and checks it runs the patched unit benches
