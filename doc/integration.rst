@@ -785,3 +785,12 @@ came from a 136-row workload in which the lanes idle for a larger share of
 the run, so the two figures do not compare the designs (run overlap, section
 5). The hand-off views have 2.2's abstract line for line, and new Liberty
 models, parasitics and netlist.
+
+15.2 Sign-off
+-------------
+
+Release 2.3 is signed off at commit f8aae87: its release run ended in SIGNOFF
+PASS, and the hand-off views of that run are listed in run release_2_3. Its
+top-level testbench sends two 1080-row stripes back to back in the workload
+and basic runs and takes the throughput over the stripe period, and 2.2's
+source fails the workload run on that figure (run overlap).

@@ -62,6 +62,7 @@ overlap                    clock tree   -4.5      -50.7     +0.7    --          
 overlap                    route        +10.2     0.0       +4.3    4           0      20,524
 overlap                    ECO          +10.4     0.0       +11.6   --          0      20,813
 overlap, record run        sign-off     +9.4      0.0       +6.9    --          0      20,532
+release_2_3                sign-off     +9.4      0.0       +6.9    --          0      20,532
 =========================  ===========  ========  ========  ======  ==========  =====  ============
 
 The trial of run closure_out_tready, with the tree builder's own choice of
@@ -102,6 +103,9 @@ whose repair stage missed by 0.3 ps and whose touch-up stage closed it, and
 the rows without a mark are the final layout, where the touch-up stage had
 nothing to repair. Their hold is the functional hold at FF of the stage's own
 report, and the record run's the worst hold of both modes.
+
+Run release_2_3 is the release run of release 2.3 on a clean clone of
+f8aae87, the record run's layout rebuilt byte for byte.
 
 Run release_2_2 is the release run of release 2.2's first candidate on a
 clean clone of b9d0bd4, the record run's layout rebuilt byte for byte. It
