@@ -748,7 +748,10 @@ buffer while the previous stripe's last bands run, and its tiles begin two
 core_clk edges after the previous stripe's end-of-stripe beat (*Psephite-SRU
 Interface*, section 4.1). Ports, registers, ID (0x53525502), clocks, resets,
 modes, budgets, the pins and their order are 2.2's, and its abstract is 2.2's
-line for line, so 2.3 is a drop-in for 2.0 to 2.2.
+line for line, so 2.3 takes the place, wiring and constraints of 2.0 to 2.2.
+A driver that changes ROWS, the taps or PLAIN between stripes and an NPU that
+sends the next frame's map at the first beat of the current frame's stripe 0
+follow the timing of section 15.1.
 
 15.1 What changes for the SoC
 -----------------------------
@@ -778,6 +781,20 @@ them and sets RUN again. A stripe whose first beat was
 taken before RUN fell, which can be a stripe queued behind the running one,
 keeps the old values. BUSY stays 1 from the first stripe's start to the last
 stripe's end-of-stripe beat while stripes follow each other.
+
+For the NPU one point of timing changes. A stripe takes its map, and stripe 0
+of a frame records its frame and releases the other maps of its stream, when
+its tiles begin (*Psephite-SRU Interface*, section 5.3, rules 4 to 6). For a
+queued stripe that is two core_clk edges after the previous stripe's
+end-of-stripe beat, up to about two bands after its first beat: 15,614 edges
+in the workload run with 1080-row stripes (run overlap). The NPU therefore
+sends the header of the next frame's map only after the tiles of the current
+frame's stripe 0 have begun, that is once that stripe's first beat has been
+taken and STRIPES_DONE counts the stripe before it. A header taken earlier,
+while both slots hold complete maps, overwrites the map of the queued frame
+(rule 3), whose stripes then run as plain tiles. The window for the next map
+is as long as in 2.2, and it starts at that point instead of at stripe 0's
+first beat.
 
 The power at the workload is 132.7 mW at TT, against the limit of 150 mW, on
 2.3's workload run of two 1080-row stripes sent back to back. 2.2's 121.3 mW

@@ -12,7 +12,7 @@ its coefficients and control on AXI4-Lite. The upscaled pixels leave on a
 128-bit AXI4-Stream to the NoC bridge. The level is named ``sru`` and its top
 module ``sru_top``. The parameter ``LANES`` (2 by default, 1 to 3 accepted)
 sets the number of tile lanes and changes nothing at the ports but the
-throughput.
+throughput. Only two lanes are rated (*Psephite-SRU Plan*, section 4).
 
 Eight sensor streams share the block frame by frame. A frame is 1920 pixels
 wide and reaches the block as four stripes of 480 pixels, and each stripe is
@@ -872,9 +872,11 @@ table shows.
 +--------------------------------------+----------------------------------------------------------------+
 | A read of STATUS or a counter close  | STRIPES_DONE and STATUS show the end of a stripe from the      |
 | to an event in the core              | second core_clk edge after its end-of-stripe beat is taken.    |
-|                                      | The other counters follow their events within a few core_clk   |
-|                                      | cycles, and a read close to such an event returns the old or   |
-|                                      | the new count.                                                 |
+|                                      | STATUS shows the start of a stripe from the third core_clk     |
+|                                      | edge after its first beat is taken, and a queued stripe finds  |
+|                                      | BUSY at 1 already. The other counters follow their events      |
+|                                      | within a few core_clk cycles, and a read close to such an      |
+|                                      | event returns the old or the new count.                        |
 +--------------------------------------+----------------------------------------------------------------+
 
 10.2 Stripe start and coefficients
@@ -1002,9 +1004,10 @@ A reset that meets a transfer in progress ends it as the next table shows.
 | core_rst_n during a COEF_COMMIT or   | A commit writes the word into every lane or into none, and     |
 | COEF_READ                            | which one is free. The access gets OKAY if the commit or read  |
 |                                      | completed and SLVERR otherwise, at the latest one cfg_clk edge |
-|                                      | after the cfg domain sees the reset. After OKAY to a           |
-|                                      | COEF_READ, COEF_DATA0 to COEF_DATA7 hold lane 0's word, and    |
-|                                      | after SLVERR they keep the staged word.                        |
+|                                      | after the cfg domain sees the reset. SLVERR to a commit means  |
+|                                      | that no lane took the word. After OKAY to a COEF_READ,         |
+|                                      | COEF_DATA0 to COEF_DATA7 hold lane 0's word, and after SLVERR  |
+|                                      | they keep the staged word.                                     |
 +--------------------------------------+----------------------------------------------------------------+
 | npu_rst_n during a map transfer      | The map being filled is dropped, and the maps already complete |
 |                                      | stay (section 9.3).                                            |

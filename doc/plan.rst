@@ -188,7 +188,10 @@ A margin of 26 cycles a band means that tiles and bands must follow each other
 without a bubble. A lane therefore takes its next tile into a register while it
 works on the current one, and a lane that finishes its share of a band early
 starts on the next band. One lane cannot meet the target of 2.85. Two lanes
-give 2.857 pixels a cycle, twice the 1.42 that the SoC needs.
+give 2.857 pixels a cycle, twice the 1.42 that the SoC needs. Only two lanes
+are rated. Three lanes were synthesized for their size only (the last table of
+this section), and no bench run measures their throughput, so the plan gives
+no figure for them.
 
 The stripe change must fit in the stripe's margin of 1,818 cycles, together
 with filling the lanes and the seam blender at the start and draining them at

@@ -61,12 +61,15 @@ basic, about 70% ROI, PLAIN 0xC  2.3      708,692    64           2.926
 ===============================  =======  =========  ===========  ===========
 
 The lane time of a 1080-row stripe at 40% ROI is 725,760 cycles, so 2.3's
-stripe change and the filling and draining of the lanes cost 322 cycles of
-the stripe's margin of 1,818. While stripe 1 is queued, the workload run
-writes other taps, ROWS 32 and PLAIN 0xF, 9 to 41 edges after stripe 1's first
-beat and 15,571 edges before stripe 0's end, and stripe 1's pixels stay those
-of the case. Every other run of the bench and the product stripe give the
-same figures as before.
+stripe change and the filling and draining of the lanes cost 322 cycles of the
+stripe's margin of 1,818. While stripe 1 is queued, the workload run writes
+other taps, ROWS 32 and PLAIN 0xF, 9 to 41 edges after stripe 1's first beat
+and 15,571 edges before stripe 0's end, and stripe 1's pixels stay those of
+the case. Stripe 1's first beat is taken 15,612 edges before stripe 0's
+end-of-stripe beat (the run prints ``stripe 1 first beat at core edge 730454,
+then in core edges from it: ... stripe 0's end-of-stripe beat 15612``), so its
+tiles begin and take their map 15,614 edges after that first beat. Every other
+run of the bench and the product stripe give the same figures as before.
 
 The receiver's unit bench runs stripes of 1080, 136, 32 and 40 rows back to
 back and takes 60, 48 and 25 rows early. The scheduler's checks the queue, the
