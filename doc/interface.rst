@@ -870,13 +870,13 @@ table shows.
 |                                      | the old value. The same holds for COEF_DATA0 to COEF_DATA7 and |
 |                                      | a COEF_READ that overwrites them.                              |
 +--------------------------------------+----------------------------------------------------------------+
-| A read of STATUS or a counter close  | STRIPES_DONE and STATUS show the end of a stripe from the      |
-| to an event in the core              | second core_clk edge after its end-of-stripe beat is taken.    |
-|                                      | STATUS shows the start of a stripe from the third core_clk     |
-|                                      | edge after its first beat is taken, and a queued stripe finds  |
-|                                      | BUSY at 1 already. The other counters follow their events      |
-|                                      | within a few core_clk cycles, and a read close to such an      |
-|                                      | event returns the old or the new count.                        |
+| A read of STATUS or a counter close  | STRIPES_DONE shows the end of a stripe from the first core_clk |
+| to an event in the core              | edge after its end-of-stripe beat is taken, and STATUS from    |
+|                                      | the second. STATUS shows the start of a stripe from the third  |
+|                                      | core_clk edge after its first beat is taken, and a queued      |
+|                                      | stripe finds BUSY at 1 already. The other counters follow      |
+|                                      | their events within a few core_clk cycles, and a read close to |
+|                                      | such an event returns the old or the new count.                |
 +--------------------------------------+----------------------------------------------------------------+
 
 10.2 Stripe start and coefficients
